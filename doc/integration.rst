@@ -1,0 +1,150 @@
+==============================
+Keflavik-DPD integration notes
+==============================
+
+``keflavik_dpd`` is one hardened block with its own supply grid up to M7. You
+place it with its lane pins toward the receive converter's PHY, its carrier
+inputs toward the channelizer and its outputs toward the transmit framer. The
+ports, budgets and registers are given in the Keflavik-DPD interface.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Clock
+     - Source
+     - Notes
+   * - ``core_clk``
+     - radio clock synthesizer
+     - 1.0625 GHz, also clocks the carrier streams
+   * - ``lane_clk0`` to ``lane_clk3``
+     - PHY, one recovered clock per lane
+     - 245.76 MHz ±100 ppm, forwarded with the lane words
+   * - ``cfg_clk``
+     - host controller
+     - 125 MHz, also clocks the register port
+
+The clocks need no phase or frequency relation to one another. The block
+generates no clock. In shift mode you drive all six clock pins at 100 MHz.
+
+Resets
+======
+
+Each domain has its own active-low reset, and you can assert and release them
+in any order. Hold each reset low for at least three cycles of its clock with
+the clock running. A typical power-up sequence is:
+
+#. Hold every reset low while the clocks start.
+#. Release ``core_rst_n`` and ``cfg_rst_n``. The banks initialize within about
+   130 core cycles.
+#. Release ``lane_rst_nK`` once the PHY has locked lane K. The lanes align at
+   the next common marker.
+
+A core reset also holds every lane receiver and restarts alignment, so you
+need not reset the lanes with it. When the PHY retrains a lane, reset that lane
+alone or write COMMAND lane_restart. The carriers pass through unchanged
+during any lane reset. Keep ``test_mode`` low in functional mode, because it
+bypasses every reset synchronizer.
+
+Pins
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Edge
+     - Pins
+     - Neighbour
+   * - West
+     - ``lane_clk0`` to ``3``, ``lane_rst_n0`` to ``3``, ``lane0_`` to
+       ``lane3_`` data, valid and marker, lane 0 at the top
+     - receive converter's PHY
+   * - North
+     - ``s_axis_c0`` to ``c3`` tdata, tvalid, tready
+     - channelizer
+   * - East
+     - ``m_axis_c0`` to ``c3`` tdata, tvalid, tready
+     - transmit framer
+   * - South
+     - ``reg_`` port, ``core_clk``, ``core_rst_n``, ``cfg_clk``,
+       ``cfg_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - host controller, clock and test logic
+
+The exact pin positions and layers are in the block's LEF. The lane budgets
+count from the lane clock pin, so route each lane clock alongside its data
+with matched delay up to the pins. The carrier and register budgets count from
+the block's mean clock arrival, so the top's clock tree must arrive at
+``core_clk`` and ``cfg_clk`` balanced with the launching and capturing flops
+outside.
+
+The channelizer must present the four samples of a set within 3 core cycles of
+each other to keep the latency limit. The PHY must keep the lane skew and the
+marker rules of the interface (section Lanes), and you program MARKER_PHASE and
+LOOP_DELAY to match its marker timing and the loop's delay.
+
+Routing reservation and supplies
+================================
+
+The block routes on M1 to M7 and leaves M8 and above to the top. One third of
+the M7 tracks is kept free for the top's vertical buses. The free tracks form
+bands of 64 tracks (4.1 um) at a pitch of 192 tracks (12.3 um), and the block
+has no shape in them. The block's LEF gives their positions. You can route
+vertical M7 wires through every band across the block.
+
+The block's supply pins are its VDD and VSS straps on M7 between the bands.
+Connect them from the top's M8 grid at every strap. The block's static IR drop
+limit of 2.5% of 0.7 V (17.5 mV per rail) counts from these pins, so the drop
+in the top's grid above them adds to it, and the chip's budget must be shared
+between the levels.
+
+Macros
+======
+
+The block contains eight SRAM macros of the kit (four ``fakeram_256x64``, two
+``fakeregfile_128x64`` and two ``fakeram7_256x32``). The kit provides only a
+typical view of each, at 0.7 V, so every timing figure of the block that
+involves a macro path carries a 10% derate and is an estimate at SS and FF.
+The macros are internal and place no requirement on the top beyond the
+supply.
+
+Scan
+====
+
+The block has 21 chains, each within one clock domain: ``scan_in[15:0]`` and
+``scan_out[15:0]`` for 16 ``core_clk`` chains of about 830 flops,
+``[19:16]`` for ``lane_clk0`` to ``lane_clk3`` and ``[20]`` for ``cfg_clk``.
+In the ``shift`` mode you hold ``scan_en`` and ``test_mode`` high and run every
+clock at 100 MHz. ``test_mode`` makes the reset ports reach the flops directly,
+so your test logic controls the resets during scan. In the ``func`` mode both
+are held low. The chains exist only in the netlist delivered after placement.
+
+Bring-up
+========
+
+After the core reset the block passes every carrier unchanged, because its
+active coefficients are zero. To bring up the loop, you:
+
+#. Read ID and check the version and TAPS.
+#. Poll STATUS until bank_ready0 and bank_ready1 are set.
+#. Program TERM_GAIN, XTERM and NCO_FREQ for the carrier plan.
+#. Program MARKER_LOG2 and MARKER_PHASE for the PHY's marker timing,
+   LOOP_DELAY for each lane, and RES_ROT for each carrier from a measurement of
+   the loop gain (for example by capturing the residual with a known
+   coefficient set).
+#. Program LMS_CFG (step sizes and automatic swap interval) and IRQ_MASK.
+#. Write COMMAND lane_restart if the marker settings changed after the lanes
+   aligned, and wait for STATUS aligned.
+#. Load a starting set into the standby page through the bank window if you
+   have one, write COMMAND swap and wait for STATUS swap_done.
+#. Set lms_enable0 and lms_enable1 in CTRL.
+
+From then on the engines adapt the standby page, and a swap makes it active.
+With a nonzero swap_sweeps the swaps are automatic. Otherwise you write COMMAND
+swap when you want the adapted set on the air, and SWEEP_COUNT tells you how
+far adaptation has gone. A lane_lost or slip interrupt means the LMS froze.
+The block realigns and resumes by itself, and you only need to clear the
+sticky bits.
