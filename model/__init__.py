@@ -1,0 +1,1 @@
+# Keflavik-DPD reference model
