@@ -1,0 +1,128 @@
+# Layout flow rules
+
+FLOW_DIR ?= build/flow
+FLOW_SDC ?= constraints/func.sdc
+FLOW_SETTINGS := flow/settings.tcl
+FLOW_ECO_SCRIPTS ?= $(sort $(wildcard eco/*.tcl))
+TOP ?= keflavik_dpd
+PNR ?= $(LAYOUT_RUN)
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+PYTHON ?= python3
+TCLSH ?= tclsh
+
+export FLOW_RESULTS := $(FLOW_DIR)
+export FLOW_SDC
+SYNTH_NETLIST ?= build/synth/keflavik_dpd.v
+export SYNTH_NETLIST
+export PLATFORM_DIR
+export FLOW_ECO_SCRIPTS
+
+# Stages in order, each with its script, the stage or file it starts from and the arrays
+# of settings that it reads beside the common one
+FLOW_STAGES := floorplan pins macros pdn scan_swap global_place scan_stitch detail_place \
+	cts global_route route eco final
+
+flow_floorplan := floorplan.tcl $(SYNTH_NETLIST) floorplan scan
+flow_pins := pins.tcl $(FLOW_DIR)/floorplan.odb pins macros
+flow_macros := macros.tcl $(FLOW_DIR)/pins.odb macros
+flow_pdn := pdn.tcl $(FLOW_DIR)/macros.odb pdn floorplan
+flow_scan_swap := scan_swap.tcl $(FLOW_DIR)/pdn.odb scan
+flow_global_place := place.tcl $(FLOW_DIR)/scan_swap.odb place
+flow_scan_stitch := scan_stitch.tcl $(FLOW_DIR)/global_place.odb scan
+flow_detail_place := place.tcl $(FLOW_DIR)/scan_stitch.odb place route
+flow_cts := cts.tcl $(FLOW_DIR)/detail_place.odb cts
+flow_global_route := route.tcl $(FLOW_DIR)/cts.odb route
+flow_route := route.tcl $(FLOW_DIR)/global_route.odb route
+flow_eco := eco.tcl $(FLOW_DIR)/route.odb route
+flow_final := final.tcl $(FLOW_DIR)/eco.odb route
+flow_inputs_eco := $(FLOW_ECO_SCRIPTS)
+
+# The fingerprint of a stage's settings: its arrays, the common one and the procedures
+flow_settings = printf '%s\n' 'source $(FLOW_SETTINGS)' \
+	'foreach name {flow $(1)} { puts [lsort -stride 2 [array get layout::$$$$name]] }' \
+	'foreach name [lsort [info procs flow_*]] { puts [info body $$$$name] }' | $(TCLSH)
+
+# A stage runs again only when the content of one of its inputs changed: the key file
+# is rewritten only then, and the database depends on the key alone.
+define flow_stage
+$(FLOW_DIR)/$(1).key: $(word 2,$(flow_$(1))) $(FLOW_SDC) $(flow_inputs_$(1)) FORCE | $(FLOW_DIR)/logs
+	@{ sha256sum flow/$(word 1,$(flow_$(1))) $(word 2,$(flow_$(1))) $(FLOW_SDC) $(flow_inputs_$(1)); \
+	   $(call flow_settings,$(wordlist 3,9,$(flow_$(1)))) | sha256sum; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).key
+	@echo "flow: $(1) running, log in $(FLOW_DIR)/logs/$(1).log"
+	@start=$$$$(date +%s); \
+	if FLOW_STAGE=$(1) $(PNR) flow/$(word 1,$(flow_$(1))) > $(FLOW_DIR)/logs/$(1).log 2>&1 \
+	   && grep -q '^FLOW-SAVED $(1)$$$$' $(FLOW_DIR)/logs/$(1).log; then \
+	  grep '^FLOW-' $(FLOW_DIR)/logs/$(1).log | grep -v '^FLOW-SAVED' || true; \
+	  echo "flow: $(1) done in $$$$(( $$$$(date +%s) - start )) s"; \
+	else \
+	  tail -n 30 $(FLOW_DIR)/logs/$(1).log; \
+	  echo "flow: $(1) failed, see $(FLOW_DIR)/logs/$(1).log"; \
+	  rm -f $$@; exit 1; \
+	fi
+
+$(FLOW_DIR)/$(1).def: $(FLOW_DIR)/$(1).odb ;
+endef
+
+$(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$(stage))))
+
+$(FLOW_DIR)/logs:
+	@mkdir -p $@
+
+# Picture of the placed design
+$(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def flow/picture.tcl
+	@echo "flow: drawing $@"
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1200 \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture_$*.log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/logs/picture_$*.log; exit 1; }
+	@test -s $@
+
+# Floorplan and scan check of a layout, which also lists its chains for the shift simulation
+$(FLOW_DIR)/%.check.log: $(FLOW_DIR)/%.def $(FLOW_DIR)/scan_swap.def scripts/check_floorplan.py $(FLOW_SETTINGS)
+	@echo "flow: checking $< against the floorplan and scan targets"
+	@$(PYTHON) scripts/check_floorplan.py --settings $(FLOW_SETTINGS) \
+	  --def $< --start $(FLOW_DIR)/scan_swap.def --chains $(FLOW_DIR)/$*.chains.tsv > $@.new 2>&1; \
+	  status=$$?; cat $@.new; \
+	  if [ $$status -eq 0 ]; then mv $@.new $@; else exit 1; fi
+
+# The check must fail on a layout that breaks its rules.
+floorplan-check-bad: scripts/check_floorplan.py tests/cases/floorplan_bad.def tests/cases/floorplan_bad.expected \
+		| $(FLOW_DIR)/logs
+	@echo "flow: checking that a bad layout fails the floorplan check"
+	@$(PYTHON) scripts/check_floorplan.py --settings $(FLOW_SETTINGS) \
+	  --def tests/cases/floorplan_bad.def --start tests/cases/floorplan_bad.def \
+	  > $(FLOW_DIR)/floorplan_bad.log 2>&1; status=$$?; \
+	  cat $(FLOW_DIR)/floorplan_bad.log; \
+	  if [ $$status -eq 0 ]; then echo "flow: the bad layout passed"; exit 1; fi; \
+	  while read -r check; do \
+	    grep -q "^FAIL $$check" $(FLOW_DIR)/floorplan_bad.log \
+	      || { echo "flow: the bad layout did not fail $$check"; exit 1; }; \
+	  done < tests/cases/floorplan_bad.expected
+	@echo "flow: the bad layout failed as expected"
+
+# Stream the final layout, with the cells' GDS merged by KLayout
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def
+	@echo "flow: streaming $@"
+	@GDS_ALLOW_EMPTY='fake.*' QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz \
+	  -rd design_name=$(TOP) -rd in_def=$< -rd in_files="$$(cat $(FLOW_DIR)/final.gds_inputs)" \
+	  -rd seal_file= -rd layer_map= -rd tech_file=$(FLOW_DIR)/final.lyt -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/logs/gds.log 2>&1 \
+	  || { tail -n 20 $(FLOW_DIR)/logs/gds.log; rm -f $@; exit 1; }
+	@grep -q 'All LEF cells have matching' $(FLOW_DIR)/logs/gds.log \
+	  || grep 'LEF Cell' $(FLOW_DIR)/logs/gds.log
+
+.PHONY: flow-place flow-check flow-cts flow-route flow-final flow-clean floorplan-check-bad FORCE
+FORCE:
+
+flow-place: $(FLOW_DIR)/detail_place.odb $(FLOW_DIR)/detail_place.png $(FLOW_DIR)/detail_place.check.log
+flow-check: $(FLOW_DIR)/detail_place.check.log floorplan-check-bad
+flow-cts: $(FLOW_DIR)/cts.odb
+flow-route: $(FLOW_DIR)/route.odb
+flow-final: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.check.log
+
+flow-clean:
+	rm -rf $(FLOW_DIR)
