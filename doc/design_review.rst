@@ -56,8 +56,11 @@ each of them held and was fixed in the design.
      - Taps loaded one word per cycle during traffic. For about three samples
        the injector mixes new and old coefficients of correlated terms.
      - Shadow taps take the swap's words, and all taps of a band switch in one
-       cycle at a slot start.
-     - test=swap (every output matches the old or the new set)
+       cycle at a slot start. An injector drops a switch that still waits for
+       a slot start when the next stream begins, so the taps never mix two
+       swaps.
+     - test=swap (every output matches the old or the new set), bank access
+       model of ``make model``
    * - R6
      - serious
      - A host write granted while an update of the same word is in flight is
@@ -80,9 +83,12 @@ each of them held and was fixed in the design.
      - Overflow, a head marker waiting more than 12 dropped words, or a wrong
        later marker means alignment is lost. The lanes are flushed, sticky
        status and the interrupt are set, the LMS freezes and the deskew
-       realigns.
-     - test=restart with a dropped marker and a stalled lane, lane model of
-       ``make model``
+       realigns. The marker period is at least 32 words, longer than the
+       buffer and the wait limit, each plus the skew. A lane reset keeps the
+       write pointer, and the deskew holds every lane flushed while it sees
+       any lane's reset.
+     - test=restart with a dropped marker and a stalled lane, test=resets,
+       lane model of ``make model``
    * - R9
      - serious
      - ``m_axis`` tready low for 10 us stops the transmit count while about
@@ -106,9 +112,11 @@ each of them held and was fixed in the design.
      - After power-up or scan, a core reset leaves both bank pages arbitrary,
        and the first swap puts them on the outputs. An early release reads
        delay-line entries never written.
-     - Each engine writes zeros to its bank after a core reset, the taps reset
-       to zero, and updates of unwritten samples are skipped.
-     - four-state reset simulation, test=resets, test=lms
+     - Each engine writes zeros to its bank after a core reset, and host bank
+       accesses wait until it has finished. The taps reset to zero, and
+       updates of unwritten samples are skipped.
+     - four-state reset simulation, test=resets, test=lms, bank access model
+       of ``make model``
    * - R12
      - minor
      - A reset just before an edge completes a handshake into a FIFO that the
@@ -168,10 +176,11 @@ each of them held and was fixed in the design.
        register port.
      - Held for the plan. A bank access is served between pairs once the
        pipeline is empty, and a frozen or disabled engine is always between
-       pairs. A swap does not wait for the sweep to end while the engine is
-       disabled or frozen, and it starts the next sweep at p = 0.
+       pairs. A commanded swap starts at the next pair boundary at any sweep
+       position, and it starts the next sweep at p = 0. Only an automatic swap
+       waits for the end of a sweep.
      - test=registers with a lane down in mid-sweep, swaps in the model
-       self-test
+       self-test, bank access model of ``make model``
    * - S3
      - serious
      - After a cfg reset, an old bank read completes and is taken as the

@@ -35,7 +35,10 @@ Resets
 
 Each domain has its own active-low reset, and you can assert and release them
 in any order. Hold each reset low for at least three cycles of its clock with
-the clock running. A typical power-up sequence is:
+the clock running. The core reset also clears the lane receivers' write
+pointers, so keep every lane clock running for at least three of its cycles
+while ``core_rst_n`` is low. If the PHY starts its recovered clocks only at
+lock, reset the core again once they run. A typical power-up sequence is:
 
 #. Hold every reset low while the clocks start.
 #. Release ``core_rst_n`` and ``cfg_rst_n``. The banks initialize within about

@@ -308,7 +308,7 @@ Markers
 -------
 
 Every lane flags one valid word in every P as its marker, with
-P = 2^MARKER_LOG2 (16 to 4096), so exactly P − 1 unflagged words lie between
+P = 2^MARKER_LOG2 (32 to 4096), so exactly P − 1 unflagged words lie between
 two markers. All four lanes flag the same residual sample. The marker word is
 an ordinary residual word, and its data is used.
 
@@ -322,13 +322,18 @@ while TX_COUNT is at least M and below M + 2P.
 Lane start after a reset
 ------------------------
 
-The write side of lane K is held in reset while ``lane_rst_nK`` or
-``core_rst_n`` is low, and the two are released through a two-flop synchronizer
-on ``lane_clkK``. The first word taken is the first valid word sampled at or
-after the third rising edge of ``lane_clkK`` after the later of the two resets
-rises. Words before it are ignored. A rise within the synchronizer's setup
-window of an edge may or may not count that edge, so a PHY that must not lose a
-word starts sending at the fourth edge.
+Lane K writes no word into its buffer while ``lane_rst_nK`` or
+``core_rst_n`` is low, and both resets are released through two-flop
+synchronizers on ``lane_clkK``. The first word taken is the first valid word
+sampled at or after the third rising edge of ``lane_clkK`` after the later of
+the two resets rises. Words before it are ignored. A rise within the
+synchronizer's setup window of an edge may or may not count that edge, so a PHY
+that must not lose a word starts sending at the fourth edge.
+
+A lane reset alone only stops the writes, and the lane keeps the write pointer
+of its buffer. Only a core reset clears a lane's write pointer and overflow
+flag. It does so on ``lane_clkK``, and the lane clocks must therefore run during
+a core reset (section Resets).
 
 Alignment and release
 ---------------------
@@ -371,8 +376,10 @@ of the lanes named:
 
 The block then empties all four lane buffers and both residual FIFOs, raises
 ``reg_irq`` if IRQ_MASK allows, freezes both LMS engines and aligns again. A
-COMMAND lane restart and a lane reset do the same without setting any sticky
-bit. STATUS aligned is low and STATUS frozen is high from the loss until the
+COMMAND lane restart does the same without setting any sticky bit. A lane
+reset does it in every core cycle in which the core sees the reset of any lane,
+also without a sticky bit, so no lane is released before every lane has left
+reset. STATUS aligned is low and STATUS frozen is high from the loss until the
 next release.
 
 Marker check
@@ -662,7 +669,7 @@ cross term (0 to 7, T = 2K + j, j = 0 or 1) and b the term of carrier K (0 to 3)
      - log2 P
      - RW
      - 10
-     - a write below 4 stores 4 and one above 12 stores 12, and a read
+     - a write below 5 stores 5 and one above 12 stores 12, and a read
        returns the stored value
    * - 0x0007
      - MARKER_PHASE
@@ -848,24 +855,29 @@ Resets
 Every domain is reset on its own through its active-low port, asserted
 asynchronously and released through a two-flop synchronizer of its own clock.
 No port accepts a transfer while the logic behind it is in reset. A reset must
-be held for at least three cycles of its clock, with the clock running.
+be held for at least three cycles of its clock, with the clock running. A core
+reset must also last at least three cycles of every lane clock, with the lane
+clocks running, because it clears the write side of every lane.
 
 Core reset alone
   ``s_axis_cK_tready`` and ``m_axis_cK_tvalid`` fall as ``core_rst_n`` falls,
   which withdraws any offered output sample. The input and output buffers,
   injector history, active coefficients, NCO phases, TX_COUNT and the core
   cycle counter return to zero, and every register returns to its reset value.
-  Every lane write side is held in reset, so the lanes align again afterwards.
+  Every lane write side is held in reset and its write pointer cleared, so the
+  lanes align again afterwards.
   An armed capture is cancelled. After the reset both LMS engines write zeros
   to all 128 words of their banks and then set bank_ready. Until coefficients
   are swapped in, each output sample equals its input sample. The delay lines
   are not cleared, and no update uses an entry written before the reset.
 
 Lane K reset alone
-  Lane K ignores its words and its buffer empties. The core sees the reset and
-  does what a COMMAND lane restart does: it empties all four lanes, freezes the
-  LMS and aligns again once lane K sends words. No sticky bit is set. The
-  carriers, the registers and the other lanes' clock domains are not affected.
+  Lane K ignores its words and keeps its write pointer. In every core cycle in
+  which the core sees the reset, it empties all four lane buffers and restarts
+  the alignment, as a COMMAND lane restart does once. The LMS stays frozen,
+  and the lanes align again once lane K sends words after the reset. No sticky
+  bit is set. The carriers, the registers and the other lanes' clock domains
+  are not affected.
 
 Register port reset alone
   ``reg_ack`` falls as ``cfg_rst_n`` falls. Every register in the core keeps its
@@ -907,7 +919,8 @@ resource.
      - An access that is waiting when a swap becomes due is served first. An
        access that arrives during a swap waits until the swap has completed.
    * - Host bank access and bank initialization
-     - The access waits until the band's bank_ready is set.
+     - The access waits until the band's bank_ready is set, at most about 128
+       core cycles after the core reset.
    * - Host write to the active page
      - Acknowledged and ignored.
    * - Host read of a capture buffer during a capture
@@ -923,14 +936,23 @@ resource.
    * - Swap request (host or automatic) during a swap of the same band
      - The request is kept and starts one more swap as soon as the running
        swap has completed. Requests that arrive while one is kept are merged
-       with it. Every swap, from either source, ends at a sweep boundary and
-       restarts the count of sweeps for the automatic swap.
-   * - Swap request while the engine is disabled or frozen
-     - The swap starts once the pair in progress has completed, in the middle
-       of a sweep too. The updates already made in that sweep stay in the new
-       active set, SWEEP_COUNT does not count the unfinished sweep, and the
-       next pair starts a new sweep. A request already waiting for the end of
-       a sweep starts in the same way when the engine is disabled or frozen.
+       with it. Every swap, from either source, leaves the engine at the start
+       of a sweep and restarts the count of sweeps for the automatic swap.
+   * - COMMAND swap in the middle of a sweep
+     - The swap starts once the pair in progress has completed, whether the
+       engine runs, is disabled or is frozen. The updates already made in that
+       sweep stay in the new active set, SWEEP_COUNT does not count the
+       unfinished sweep, and the next pair starts a new sweep.
+   * - Automatic swap and a disabled or frozen engine
+     - An automatic swap becomes due only at the end of a sweep, and a
+       disabled or frozen engine completes no sweep. A swap that is already
+       due when the engine is disabled or frozen starts once the pair in
+       progress has completed.
+   * - A second swap of a band before the next slot start
+     - When a swap streams its words while the switch of the previous swap
+       still waits for a slot start (with the carriers stopped), the injectors
+       drop the waiting switch. The next slot start takes every tap from the
+       later swap, so no sample is computed with taps of two swaps.
    * - TERM_GAIN, XTERM, NCO_FREQ written during traffic
      - The whole register takes effect at the next slot start. No set is
        computed with part of a register.

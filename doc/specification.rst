@@ -465,14 +465,21 @@ Swap
 
 A swap is requested by COMMAND swap, or it becomes due after SWAP_SWEEPS
 completed sweeps since the last swap. SWAP_SWEEPS = 0 leaves swaps to the host,
-and 1 counts as 2. The swap starts once the update pipeline is empty and either
-p = 0 or the engine is disabled or frozen, so a swap never waits for a stopped
-link or a disabled engine to run again. The engine flips its page select, then
-streams the 8·TAPS used words of the new active page through the read port to
-the band's injectors (``coef_we``, ``coef_addr``, ``coef_data`` = c16 of the
-word) and through the write port into the same address of the new standby page.
-It then pulses ``coef_switch`` and sets STATUS swap_done. The broadcast is
-pipelined, since it is not on the latency path.
+and 1 counts as 2. A commanded swap starts at the next pair boundary once the
+update pipeline is empty, whatever p is. An automatic swap starts at a sweep
+boundary (p = 0) once the pipeline is empty. While the engine is disabled or
+frozen, a pending swap of either kind starts once the pipeline is empty. No
+swap therefore waits for a stopped link or a disabled engine to run again.
+
+The engine flips its page select, then streams the 8·TAPS used words of the
+new active page through the read port to the band's injectors (``coef_we``,
+``coef_addr``, ``coef_data`` = c16 of the word) and through the write port into
+the same address of the new standby page. It then pulses ``coef_switch`` and
+sets STATUS swap_done. The broadcast is pipelined, since it is not on the
+latency path. An injector whose switch still waits for a slot start drops it
+when the first word of the next stream arrives, and that stream ends with its
+own switch pulse. Two swaps in a row with the carriers stopped therefore never
+leave the taps with words of both.
 
 Every swap ends with p = 0 and restarts the count of sweeps for the automatic
 swap. The interface gives what a swap in the middle of a sweep leaves in the
@@ -489,11 +496,14 @@ Bank initialization and host access
 
 After a core reset each engine writes zeros to all 128 words of its bank, which
 takes 128 cycles, and then sets STATUS bank_ready. Pairs before that are
-discarded. A host bank access is served while the engine is between pairs with
-its update pipeline empty, so it waits at most one pair's processing, and it
-is served before a pending swap starts. A disabled or frozen engine is always
-between pairs, so an access never waits for the link. The interface gives the
-outcome of every access that meets an update or a swap.
+discarded. A host bank access waits for bank_ready, because an access served
+earlier would read a word not yet cleared, and the clearing would overwrite a
+write. After that, a host bank access is served while the engine is between
+pairs with its update pipeline empty, so it waits at most one pair's
+processing, and it is served before a pending swap starts. A disabled or
+frozen engine is always between pairs, so an access never waits for the link.
+The interface gives the outcome of every access that meets an update or a
+swap.
 
 Lanes and deskew
 ================
@@ -502,8 +512,16 @@ Each lane receiver writes every valid word, with its marker flag, into a 16 x
 33-bit elastic buffer on its recovered clock. The 5-bit Gray write and read
 pointers cross bit by bit through ``dpd_sync`` into the other domain. A word
 that meets a full buffer is dropped and sets an overflow level, which crosses
-to the core and means alignment is lost for that lane. The write side is reset
-by ``lane_rst_nK`` and ``core_rst_n`` together.
+to the core and means alignment is lost for that lane.
+
+A lane reset alone only stops the lane's writes and keeps the write pointer.
+Only a core reset, through the lane domain's own synchronizer of
+``core_rst_n``, clears the write pointer and the overflow level, so the lane
+clocks must run for at least three cycles during a core reset. The core side
+sees each lane reset as a level of ``lane_rst_nK`` synchronized into
+``core_clk``. In every cycle in which it sees any lane's reset, not only at its
+edge, it holds all four lanes flushed (read pointer equal to the synchronized
+write pointer) and the deskew in ALIGN.
 
 The core side aligns, releases and checks the lanes as the interface gives.
 Every lane carries the same word rate, locked to the transmit clock, so the
@@ -545,6 +563,14 @@ marker is on its way, the earliest lane holds:
 Skew beyond six words is not supported. Above 12 words it is reported as a
 loss of alignment, by the drop count or by an overflow of the earliest lane.
 
+The shortest marker period must be longer than the 16 entries plus the skew
+(22 words) and longer than the 12-word wait limit plus the skew (18 words).
+MARKER_LOG2 is therefore clamped to 5 to 12 when written, which gives P of 32
+or more. When one lane has missed a marker, because a restart flushed it or its
+source stalled, a lane that holds its marker then overflows or sees the wait
+limit exceeded before the next marker of the first lane reaches its head. The
+lanes are therefore never released one period apart.
+
 The release waits for nothing but the synchronized pointers and markers, never
 for a slot phase. The last marker's write pointer change is sampled by the
 first stage of its synchronizer at the first or the second core edge after it
@@ -554,6 +580,91 @@ to six words and ±100 ppm offsets.
 
 Each band has an eight-pair residual FIFO in ``u_deskew``, with entries {e_lo,
 e_hi, S_BASE + 2r}. A loss of alignment empties it.
+
+Protocol models
+===============
+
+Two Murphi models, which ``make model`` runs, check the ordering rules on which
+the correctness of the data depends. Each is built at the smallest size at
+which its cases can still collide, and both pass every property with the rules
+below in place.
+
+The lane alignment model holds two lanes, each with a PHY source, an elastic
+buffer and an overflow flag, and the deskew's ALIGN and RUN states. Its sizes
+are those of this specification divided by four: a buffer of 4 entries, a
+shortest marker period of 8 words, a wait limit of 3 words and one word of
+skew. At any time the lanes can be restarted, a lane can be held in reset, one
+marker flag can be lost and one source can stall. The model checks that every
+popped pair holds the same sample on both lanes unless words were lost, that
+pairs of different samples stop within one marker period, that the core never
+reads a lane whose write pointer was reset, and that the lanes can always
+realign. It leaves out the third and fourth lanes, the clock rates and ppm
+offsets (replaced by free interleaving), the Gray pointers and the
+synchronizer latency, more than one fault between flushes, the pairing base
+and the marker check against the transmit count, the residual FIFO, the
+capture, the status bits, the interrupt, the core reset and changes of
+MARKER_LOG2. It relies on two timing facts of the design. The overflow flag
+crosses like a pointer bit, so the core sees it before the pointer of the next
+word. The lane-side reset synchronizer keeps every lane reset low for at least
+two lane clocks, so the core always sees it.
+
+The coefficient bank model follows the engine of one band cycle by cycle, with
+one carrier at TAPS = 1, two pages of one-bit words and the three-cycle update
+pipeline. Host reads and writes, commanded swaps, pairs and slot starts arrive
+in any order, and the link can go down for good. The model checks that no
+update or host write is lost or applied twice, that a host read returns the
+expected word, that no update reaches the active page, that a slot start after
+a switch pulse takes every tap from the swap that pulsed, and that every host
+access and commanded swap completes. It leaves out the second carrier, the
+further taps, the data width, the half-word mask and the update arithmetic,
+the bridge handshake, automatic swaps, the disabled and frozen states, the
+skip rule, and the residual FIFO beyond one waiting pair.
+
+The counterexamples gave the rules below. Every rule is part of the design,
+and the bench run named in the table covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 46 18
+
+   * - Rule
+     - Counterexample without the rule
+     - Bench run
+   * - The shortest marker period is longer than the buffer and than the wait
+       limit, each plus the skew, so MARKER_LOG2 is clamped to 5 to 12.
+     - With P = 16, a restart flushes the marker of one lane before another
+       lane writes its own. The first lane then drops 10 to 15 words, which
+       the wait limit lets through, and the release pairs samples one period
+       apart. A lane that stalls for one period leaves the waiting lane full
+       without an overflow. No later marker shows either offset.
+     - test=restart
+   * - The deskew holds all four lanes flushed in every cycle in which it sees
+       any lane's reset.
+     - With a flush at the edge of the reset only, another lane goes on
+       writing its marker and later words. The reset lane returns with a later
+       marker, and the release pairs the two.
+     - test=resets
+   * - A lane reset alone stops the writes and keeps the write pointer. Only a
+       core reset, with the lane clocks running, clears it.
+     - A pointer cleared by a lane reset jumps by more than one Gray step. The
+       pointer and the reset level cross in separate synchronizers, so the
+       core computes a false fill level one cycle before it sees the reset.
+     - test=resets
+   * - An injector drops a pending switch when the first word of a new stream
+       arrives.
+     - The carriers stop after a swap has pulsed its switch, and a second swap
+       streams its first word. The next slot start takes a set that mixes the
+       two swaps.
+     - test=swap
+   * - A host bank access waits for bank_ready after a core reset.
+     - An access served during the bank initialization reads a word that is
+       not yet cleared, and the clearing overwrites a write.
+     - test=resets
+   * - A commanded swap starts at the next pair boundary whatever p is. Only an
+       automatic swap waits for p = 0.
+     - A swap commanded at p = 1 never starts when the link goes down, because
+       no further pair ends the sweep.
+     - test=registers
 
 Clocks, resets and modes
 ========================

@@ -10,8 +10,13 @@ def pairing_base(count, marker_phase, period):
     return (count - ((count - marker_phase) % (2 * period))) & MASK32
 
 
+# MARKER_LOG2 clamp: P must exceed the 16-word buffer and the 12-word wait limit, each plus 6 words of skew
+MARKER_LOG2_MIN = 5
+MARKER_LOG2_MAX = 12
+
+
 def marker_log2_field(data):
-    return max(4, min(12, data & 0xF))
+    return max(MARKER_LOG2_MIN, min(MARKER_LOG2_MAX, data & 0xF))
 
 
 def marker_period(marker_log2):

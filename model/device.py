@@ -84,14 +84,12 @@ class Device:
         """Pop one word of every lane; residuals[k] = (I, Q). Returns the pair base or None."""
         released = self.deskew.pop(self.tx_count, marker)
         if released is None:
-            self.serve_swaps()
             return None
         pair_base, frozen = released
         for band, engine in enumerate(self.engines):
             pair = (residuals[2 * band], residuals[2 * band + 1])
             for stream in engine.process_pair(pair_base, pair, frozen):
                 self.apply_swap(band, stream)
-        self.serve_swaps()
         return pair_base
 
     def apply_swap(self, band, stream):
@@ -99,20 +97,13 @@ class Device:
         shadow = [zero_coefficients(self.taps) for _ in range(2)]
         for address, data in stream:
             shadow[address >> 5 & 1][address >> 3 & 3][address & 7] = unpack(data)
+
+        # Drop a switch still pending, so a slot never takes taps of two swaps
         for carrier_in_band in range(2):
             self.datapath.schedule_coefficients(2 * band + carrier_in_band, shadow[carrier_in_band])
 
     def swap(self, band):
-        stream = self.engines[band].request_swap(self.frozen)
-        if stream is not None:
-            self.apply_swap(band, stream)
-
-    def serve_swaps(self):
-        # Start swaps that a disable or a freeze no longer holds back
-        for band, engine in enumerate(self.engines):
-            stream = engine.serve_swap(self.frozen)
-            if stream is not None:
-                self.apply_swap(band, stream)
+        self.apply_swap(band, self.engines[band].request_swap())
 
     # Register writes
     def write(self, address, data):
@@ -163,7 +154,6 @@ class Device:
         elif BANK <= address < BANK + 0x200:
             band, offset = divmod(address - BANK, 0x100)
             self.engines[band].host_write(offset, data)
-        self.serve_swaps()
 
     # Register reads
     def status(self):

@@ -275,9 +275,7 @@ def case_lms(args):
     delays = [40, 41, 43, 38]
     rotations = [(32767, 0), (-32768, 0), (23170, 23170), (0, -32768)]
     mu = (0, 11)
-
-    # End on a sweep boundary so that the host swap below is served
-    pairs = args.pairs - args.pairs % (2 * args.taps)
+    pairs = args.pairs
     case.start()
 
     # Configure datapath and loop

@@ -69,7 +69,6 @@ class LmsEngine:
         self.rotation = [(32767, 0), (32767, 0)]
         self.loop_delay = [0, 0]
         self.enabled = False
-        self.swap_pending = False
         self.swap_done = False
         self.updates = 0
         self.skipped = 0
@@ -90,8 +89,7 @@ class LmsEngine:
         """Use one residual pair (e_lo, e_hi) whose base is s_base + 2r; returns the swaps it caused."""
         if not self.enabled or frozen:
             self.discarded += 1
-            stream = self.serve_swap(frozen)
-            return [] if stream is None else [stream]
+            return []
 
         # Update four words of this sweep position
         word = self.position % 2
@@ -119,21 +117,16 @@ class LmsEngine:
         self.sweep_count = (self.sweep_count + 1) & MASK32
         self.sweeps_since_swap += 1
         if self.swap_sweeps and self.sweeps_since_swap >= max(2, self.swap_sweeps):
-            self.swap_pending = True
-        if self.swap_pending:
             return [self.swap()]
         return []
 
-    def request_swap(self, frozen=False):
-        """Host swap command; returns the streamed words if it runs at once."""
-        self.swap_pending = True
-        return self.serve_swap(frozen)
+    def request_swap(self):
+        """Host swap command; returns the streamed words.
 
-    def serve_swap(self, frozen=False):
-        """Start a pending swap at a sweep boundary, or at once while disabled or frozen."""
-        if self.swap_pending and (self.position == 0 or not self.enabled or frozen):
-            return self.swap()
-        return None
+        A commanded swap starts at the next pair boundary whatever p is, and the
+        model always works between pairs, so it runs at once.
+        """
+        return self.swap()
 
     def swap(self):
         """Flip pages and restart the sweep; returns the streamed (coef_addr, coef_data) words."""
@@ -147,7 +140,6 @@ class LmsEngine:
                     self.bank[target] = self.bank[source]
                     address = (carrier_in_band << 5) | (term << 3) | tap
                     stream.append((address, pack(coefficient16(self.bank[source]))))
-        self.swap_pending = False
         self.position = 0
         self.sweeps_since_swap = 0
         self.swap_done = True

@@ -13,7 +13,8 @@ import pytest
 from model.datapath import (Datapath, basis_self, cross_term, default_sources, magnitude_powers,
                             product_conjugate, square)
 from model.deskew import Deskew, marker_log2_field, marker_period, pairing_base
-from model.device import BANK, COMMAND, CTRL, LMS_CFG, MARKER_LOG2, STATUS, Device, bank_offset
+from model.device import (BANK, COMMAND, CTRL, LMS_CFG, MARKER_LOG2, MARKER_PHASE, STATUS, Device,
+                          bank_offset)
 from model.fixed import MASK32, pack, rnd, sat16, sat32, unpack
 from model.lms import DelayLine, LmsEngine, bank_address, coefficient16, gradient, rotate, sample_valid
 from model.loop import PimLoop, random_pim, rotation_for, run_closed_loop
@@ -382,26 +383,50 @@ def test_swap_copy_and_host_window():
     assert device.datapath.coefficients(3)[2][1] == (0x1234, 0)
 
 
-def test_swap_waits_for_sweep_and_automatic_swap():
+def test_host_swap_starts_at_any_sweep_position():
     engine, lines = make_engine(2)
     for _ in range(8):
         lines[0].write([(0, 0)] * 4)
         lines[1].write([(0, 0)] * 4)
     engine.process_pair(7, [(0, 0), (0, 0)])
-    assert engine.request_swap() is None
-    for _ in range(3):
-        streams = engine.process_pair(7, [(0, 0), (0, 0)])
-    assert len(streams) == 1 and len(streams[0]) == 16 and engine.active_page == 1
-    engine.bank[bank_address(0, 1, 2, 1)] = (0x12345678, -0x8000)
+    engine.bank[bank_address(1, 1, 2, 1)] = (0x12345678, -0x8000)
+    assert engine.position == 1 and engine.sweep_count == 0
+
+    # Swap at the next pair boundary, in mid-sweep
     stream = engine.request_swap()
-    assert (0x31, 0x00001234) in stream
-    assert engine.bank[bank_address(1, 1, 2, 1)] == (0x12345678, -0x8000)
+    assert len(stream) == 16 and (0x31, 0x00001234) in stream
+    assert engine.active_page == 1 and engine.position == 0 and engine.swap_done
+    assert engine.bank[bank_address(0, 1, 2, 1)] == (0x12345678, -0x8000)
+
+    # Count no unfinished sweep and start the next one at p = 0
+    assert engine.sweep_count == 0 and engine.sweeps_since_swap == 0
+    engine.process_pair(7, [(0, 0), (0, 0)])
+    assert engine.position == 1
+
+
+def test_automatic_swap_only_at_the_start_of_a_sweep():
+    engine, lines = make_engine(2)
     engine.swap_sweeps = 1
-    count = 0
-    for pair in range(4 * 8):
-        count += len(engine.process_pair(7, [(0, 0), (0, 0)]))
-    assert count == 4
-    assert engine.sweep_count == 9 and engine.active_page == 0
+    for _ in range(8):
+        lines[0].write([(0, 0)] * 4)
+        lines[1].write([(0, 0)] * 4)
+    swaps = []
+    for pair in range(40):
+        # Restart the sweep count with a host swap in mid-sweep
+        if pair == 22:
+            assert engine.position == 1
+            engine.request_swap()
+
+        # Freeze in mid-sweep for five pairs
+        position = engine.position
+        streams = engine.process_pair(7, [(0, 0), (0, 0)], frozen=9 <= pair < 14)
+        if streams:
+            assert len(streams) == 1 and len(streams[0]) == 16 and engine.position == 0
+            swaps.append((pair, position))
+
+    # Swap after every two whole sweeps, 1 counting as 2
+    assert swaps == [(7, 3), (20, 3), (29, 3), (37, 3)]
+    assert engine.sweep_count == 8 and engine.position == 2 and engine.discarded == 5
 
 
 def test_swap_while_disabled_restarts_the_sweep():
@@ -417,9 +442,9 @@ def test_swap_while_disabled_restarts_the_sweep():
     assert engine.position == 1 and engine.sweep_count == 1
     engine.enabled = False
     stream = engine.request_swap()
-    assert stream is not None and len(stream) == 16
+    assert len(stream) == 16
     assert engine.active_page == 1 and engine.position == 0 and engine.sweeps_since_swap == 0
-    assert engine.sweep_count == 1 and not engine.swap_pending
+    assert engine.sweep_count == 1
 
     # Count two whole sweeps from the swap before the automatic one
     engine.enabled = True
@@ -428,16 +453,24 @@ def test_swap_while_disabled_restarts_the_sweep():
     assert engine.active_page == 0 and engine.position == 0 and engine.sweep_count == 3
 
 
-def test_pending_swap_starts_when_frozen():
-    engine, lines = make_engine(2)
-    for _ in range(8):
-        lines[0].write([(0, 0)] * 4)
-        lines[1].write([(0, 0)] * 4)
-    engine.process_pair(7, [(0, 0), (0, 0)])
-    assert engine.request_swap() is None and engine.swap_pending
-    streams = engine.process_pair(7, [(0, 0), (0, 0)], frozen=True)
-    assert len(streams) == 1 and engine.active_page == 1 and engine.position == 0
-    assert engine.discarded == 1 and engine.sweep_count == 0
+def test_second_swap_before_a_slot_replaces_the_first():
+    device = Device(2)
+    engine = device.engines[0]
+    device.write(BANK + bank_offset(0, 0, 0, 0, 0), 0x00010000)
+    device.write(COMMAND, 1)
+
+    # Swap again before any slot has started
+    device.write(BANK + bank_offset(0, 0, 0, 0, 0), 0x00020000)
+    device.write(BANK + bank_offset(0, 1, 3, 1, 1), 0x00030000)
+    device.write(COMMAND, 1)
+    assert engine.active_page == 0
+    device.transmit([(0, 0)] * 4)
+
+    # Take every tap from the second swap
+    for carrier in range(2):
+        assert device.datapath.coefficients(carrier) == engine.active_coefficients(carrier)
+    assert device.datapath.coefficients(0)[0][0] == (2, 0)
+    assert device.datapath.coefficients(1)[3][1] == (0, 3)
 
 
 LANE_SETS = [(20000, -15000), (-12000, 18000), (16000, 16000), (-21000, -9000)]
@@ -463,17 +496,45 @@ class Lanes:
 
 
 def running_device():
-    """Device with both engines enabled, released at transmit count 42 with P = 16 (s_base 32, d0 10)."""
+    """Device with both engines enabled, released at transmit count 42 with P = 32 (s_base 32, d0 10)."""
     device = Device(2)
-    device.write(MARKER_LOG2, 4)
+    device.write(MARKER_LOG2, 5)
+    device.write(MARKER_PHASE, 32)
     device.write(LMS_CFG, 0)
     device.write(CTRL, 3)
     for _ in range(40):
         device.transmit(LANE_SETS)
-    lanes = Lanes(device, 16)
+    lanes = Lanes(device, 32)
     assert lanes.send(1) == [32]
     assert device.deskew.offset == 10
     return device, lanes
+
+
+def changed_words(engine, before):
+    return sorted(address for address in range(128) if engine.bank[address] != before[address])
+
+
+def test_host_swap_at_a_pair_boundary_while_enabled():
+    device, lanes = running_device()
+    engine = device.engines[0]
+    lanes.send(2)
+    assert engine.position == 3 and not device.frozen
+
+    # Swap band 0 in mid-sweep with both bands running
+    device.write(COMMAND, 1)
+    assert engine.active_page == 1 and engine.position == 0 and engine.sweep_count == 0
+    assert device.read(STATUS) >> 8 & 3 == 1
+    assert device.engines[1].active_page == 0 and device.engines[1].position == 3
+    assert device.datapath.pending[0] is not None and device.datapath.pending[2] is None
+
+    # Restart the sweep at word 0, tap 0 of the new standby page
+    before = list(engine.bank)
+    lanes.send(1)
+    assert changed_words(engine, before) == sorted(bank_address(0, carrier, term, 0)
+                                                   for carrier in range(2) for term in (0, 1))
+    lanes.send(3)
+    assert engine.position == 0 and engine.sweep_count == 1
+    assert device.engines[1].sweep_count == 1 and device.engines[1].position == 3
 
 
 def test_host_swap_served_while_disabled_in_mid_sweep():
@@ -493,20 +554,20 @@ def test_host_swap_served_while_disabled_in_mid_sweep():
     device.write(CTRL, 3)
     before = list(engine.bank)
     lanes.send(1)
-    changed = sorted(address for address in range(128) if engine.bank[address] != before[address])
-    assert changed == sorted(bank_address(0, carrier, term, 0) for carrier in range(2) for term in (0, 1))
+    assert changed_words(engine, before) == sorted(bank_address(0, carrier, term, 0)
+                                                   for carrier in range(2) for term in (0, 1))
     assert engine.position == 1
 
 
-def test_pending_swap_served_at_lane_restart():
+def test_host_swap_served_while_frozen():
     device, lanes = running_device()
     engine = device.engines[1]
     lanes.send(1)
-    device.write(COMMAND, 2)
-    assert engine.swap_pending and engine.active_page == 0 and engine.position == 2
     device.write(COMMAND, 0x10)
-    assert not engine.swap_pending and engine.active_page == 1 and engine.position == 0
     assert device.read(STATUS) >> 17 & 1
+    device.write(COMMAND, 2)
+    assert engine.active_page == 1 and engine.position == 0
+    assert device.engines[0].active_page == 0 and device.engines[0].position == 2
 
 
 # Pairing base and marker check
@@ -516,25 +577,31 @@ def test_pairing_base_rule():
     assert pairing_base(1100, 77, 64) == 973
     assert pairing_base(1101, 77, 64) == 1101
     assert pairing_base(10, 77, 64) == (10 - 61) & 0xFFFFFFFF
-    assert pairing_base(100, 8191, 16) % 32 == 31
-    assert pairing_base(2, 0, 16) == 0
-    assert pairing_base(0xFFFFFFFD, 0, 16) == 0xFFFFFFE0
-    assert marker_period(4) == 16 and marker_period(12) == 4096 and marker_period(10) == 1024
+    assert pairing_base(100, 8191, 32) % 64 == 63
+    assert pairing_base(2, 0, 32) == 0
+    assert pairing_base(0xFFFFFFFD, 0, 32) == 0xFFFFFFC0
+    assert marker_period(5) == 32 and marker_period(12) == 4096 and marker_period(10) == 1024
 
 
 def test_marker_log2_reads_back_clamped():
     device = Device(2)
-    for data, stored in [(0, 4), (3, 4), (4, 4), (9, 9), (12, 12), (13, 12), (15, 12), (0x10, 4),
+    for data, stored in [(0, 5), (3, 5), (4, 5), (5, 5), (9, 9), (12, 12), (13, 12), (15, 12), (0x10, 5),
                          (0xFFFFFFFA, 10)]:
         assert marker_log2_field(data) == stored
         device.write(MARKER_LOG2, data)
         assert device.read(MARKER_LOG2) == stored and device.deskew.marker_log2 == stored
 
-    # Run the next release with P = 16
-    device.write(MARKER_LOG2, 2)
+    # Run the next release with P = 32, the shortest period
+    device.write(MARKER_LOG2, 4)
+    lanes = Lanes(device, 32)
+    lanes.send(33)
+    assert device.deskew.aligned and device.deskew.period == 32 and not device.deskew.lost
+
+    # Lose alignment on a PHY that still marks every 16 words
+    device.write(COMMAND, 0x10)
     lanes = Lanes(device, 16)
     lanes.send(17)
-    assert device.deskew.aligned and device.deskew.period == 16 and not device.deskew.lost
+    assert device.deskew.lost and not device.deskew.aligned
 
 
 def run_markers(deskew, counts, period):
@@ -547,7 +614,7 @@ def run_markers(deskew, counts, period):
 
 def marker_deskew(phase=5):
     deskew = Deskew()
-    deskew.marker_log2 = 4
+    deskew.marker_log2 = 5
     deskew.marker_phase = phase
     return deskew
 
@@ -556,11 +623,11 @@ def test_marker_jitter_of_two_samples_never_trips():
     generator = random.Random(8)
     for release in (10, 0xFFFFFF00):
         deskew = marker_deskew()
-        s_base = pairing_base(release, 5, 16)
+        s_base = pairing_base(release, 5, 32)
         offsets = [0, -2, 2, -2, 2, 2, -2] + [generator.randint(-2, 2) for _ in range(300)]
-        counts = [release + 32 * marker + offset for marker, offset in enumerate(offsets)]
-        results = run_markers(deskew, counts, 16)
-        assert [words[0] for words in results] == [((s_base + 32 * marker) & MASK32, False)
+        counts = [release + 64 * marker + offset for marker, offset in enumerate(offsets)]
+        results = run_markers(deskew, counts, 32)
+        assert [words[0] for words in results] == [((s_base + 64 * marker) & MASK32, False)
                                                   for marker in range(len(counts))]
         assert not any(frozen for words in results for _, frozen in words)
         assert not deskew.slip and deskew.s_base == s_base and deskew.releases == 1
@@ -569,66 +636,66 @@ def test_marker_jitter_of_two_samples_never_trips():
 def test_stall_freezes_at_first_marker_and_relatches_at_second():
     for stall in (3, 4, 17, 40, -3, -64):
         deskew = marker_deskew()
-        counts = [10, 42] + [10 + 32 * marker - stall for marker in range(2, 6)]
-        results = run_markers(deskew, counts, 16)
+        counts = [10, 74] + [10 + 64 * marker - stall for marker in range(2, 6)]
+        results = run_markers(deskew, counts, 32)
         assert deskew.offset == 5
-        assert results[0][0] == (5, False) and results[1][0] == (37, False)
+        assert results[0][0] == (5, False) and results[1][0] == (69, False)
 
         # Freeze from the first mismatch, its own pair included
-        assert [frozen for _, frozen in results[2]] == [True] * 16 and deskew.slip
-        assert results[2][0][0] == 69
+        assert [frozen for _, frozen in results[2]] == [True] * 32 and deskew.slip
+        assert results[2][0][0] == 133
 
         # Re-latch at the second one with s_base = C - d0, r = 0 there
-        relatched = 10 + 96 - stall - 5
+        relatched = 10 + 192 - stall - 5
         assert results[3][0] == (relatched, False)
         assert results[3][1] == (relatched + 2, False)
-        assert results[4][0] == (relatched + 32, False) and results[5][0] == (relatched + 64, False)
+        assert results[4][0] == (relatched + 64, False) and results[5][0] == (relatched + 128, False)
         assert deskew.s_base == relatched and deskew.mismatches == 0
 
 
 def test_isolated_mismatch_freezes_for_one_period():
     deskew = marker_deskew()
-    counts = [10, 42, 74 + 3, 106, 138 - 3, 170, 202]
-    results = run_markers(deskew, counts, 16)
+    counts = [10, 74, 138 + 3, 202, 266 - 3, 330, 394]
+    results = run_markers(deskew, counts, 32)
     assert [words[0] for words in results] == [
-        (5, False), (37, False), (69, True), (101, False), (133, True), (165, False), (197, False)]
+        (5, False), (69, False), (133, True), (197, False), (261, True), (325, False), (389, False)]
     assert deskew.s_base == 5
 
 
 def test_stall_of_two_samples_goes_undetected():
     deskew = marker_deskew()
-    counts = [10, 42, 74 - 2, 106 - 2, 138 - 2]
-    results = run_markers(deskew, counts, 16)
-    assert [words[0] for words in results] == [(5 + 32 * marker, False) for marker in range(5)]
+    counts = [10, 74, 138 - 2, 202 - 2, 266 - 2]
+    results = run_markers(deskew, counts, 32)
+    assert [words[0] for words in results] == [(5 + 64 * marker, False) for marker in range(5)]
     assert not deskew.slip
 
     # A second stall of two adds to the first
-    results = run_markers(deskew, [170 - 4], 16)
-    assert results[0][0] == (165, True) and deskew.slip
+    results = run_markers(deskew, [330 - 4], 32)
+    assert results[0][0] == (325, True) and deskew.slip
 
 
 def test_release_clears_the_mismatch_count():
     deskew = marker_deskew()
-    run_markers(deskew, [10, 42 + 5], 16)
+    run_markers(deskew, [10, 74 + 5], 32)
     assert deskew.frozen and deskew.mismatches == 1
     deskew.restart()
-    results = run_markers(deskew, [74, 106 + 5, 138], 16)
-    assert results[0][0] == (69, False)
-    assert results[1][0] == (101, True)
-    assert results[2][0] == (133, False) and deskew.s_base == 69
+    results = run_markers(deskew, [138, 202 + 5, 266], 32)
+    assert results[0][0] == (133, False)
+    assert results[1][0] == (197, True)
+    assert results[2][0] == (261, False) and deskew.s_base == 133
 
 
 def test_marker_freeze_discards_pairs_and_relatch_resumes():
     device, lanes = running_device()
-    lanes.send(14)
+    lanes.send(30)
 
     # Stall the transmit count by three samples before marker 1
     lanes.send(1, sets=0)
     updates = [engine.updates for engine in device.engines]
     lanes.send(1, sets=1)
     assert device.deskew.frozen and device.read(STATUS) >> 10 & 1
-    lanes.send(15)
-    assert [engine.discarded for engine in device.engines] == [16, 16]
+    lanes.send(31)
+    assert [engine.discarded for engine in device.engines] == [32, 32]
     assert [engine.updates for engine in device.engines] == updates
 
     # Re-latch at marker 2 and use its pair as r = 0
@@ -640,7 +707,7 @@ def test_marker_freeze_discards_pairs_and_relatch_resumes():
 
 def test_marker_out_of_place_loses_alignment():
     deskew = Deskew()
-    deskew.marker_log2 = 4
+    deskew.marker_log2 = 5
     deskew.pop(0, True)
     assert deskew.pop(2, True) is None
     assert not deskew.aligned and deskew.lost

@@ -77,7 +77,9 @@ module dpd_inject #(
   assign hist_valid = step[10];
 
   // Switch to the shadow set at the first slot start after the switch pulse; the copy in
-  // step 5 falls between the last coefficient read of the previous sample and the first of this one
+  // step 5 falls between the last coefficient read of the previous sample and the first of this one.
+  // A new stream cancels a switch that has not copied yet, so the taps never mix two swaps; that
+  // stream ends with its own switch pulse.
   logic       switch_pending;
   logic [5:1] switch_step;
 
@@ -86,8 +88,8 @@ module dpd_inject #(
       switch_pending <= 1'b0;
       switch_step <= '0;
     end else begin
-      switch_pending <= coef_switch | (switch_pending & !start);
-      switch_step <= {switch_step[4:1], start & switch_pending};
+      switch_pending <= coef_switch | (switch_pending & !start & !coef_we);
+      switch_step <= coef_we ? '0 : {switch_step[4:1], start & switch_pending};
     end
   end
 
