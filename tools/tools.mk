@@ -1,0 +1,92 @@
+# Tool calls
+
+# Programs
+SYNTH ?= gatesyn
+LAYOUT ?= laypnr
+SIMULATOR ?= poppy
+EQUIV ?= eqcheck
+THREADS ?= 4
+
+BUILD ?= build
+TOP ?= keflavik_dpd
+
+# Sources
+RTL_PACKAGE ?= rtl/dpd_pkg.sv
+RTL_FILES ?= $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
+
+# Slow-corner libraries, LVT first and the macros last
+KIT_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
+KIT_MACROS ?= fakeram_256x64 fakeregfile_128x64 fakeram7_256x32
+SLOW_CELL_LIBS ?= $(foreach flavour,LVT RVT SLVT,$(foreach kind,AO INVBUF OA SEQ SIMPLE,$(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_$(kind)_$(flavour)_SS_nldm_*.lib*)))
+SLOW_LIBS ?= $(SLOW_CELL_LIBS) $(foreach macro,$(KIT_MACROS),$(KIT_LIB_DIR)/$(macro).lib)
+
+# Synthesis
+SYNTH_DIR ?= $(BUILD)/synth
+SYNTH_NETLIST ?= $(SYNTH_DIR)/$(TOP).v
+SYNTH_SDC ?= constraints/func.sdc
+
+.PHONY: synth equiv
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): SHELL := /bin/bash
+$(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES)
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log; exit $${PIPESTATUS[0]}
+	python3 scripts/cell_summary.py $(SYNTH_NETLIST) $(SLOW_LIBS) | tee $(SYNTH_DIR)/cell_summary.txt; exit $${PIPESTATUS[0]}
+
+# Layout
+# The flow's own make and the layout scripts run on the layout tool, which takes OpenROAD's commands.
+LAYOUT_EXE ?= $(shell command -v $(LAYOUT))
+LAYOUT_RUN ?= $(LAYOUT) -no_init -no_splash -exit -threads $(THREADS)
+FLOW_TOOL_VARS ?= OPENROAD_EXE=$(LAYOUT_EXE) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST))
+
+# Simulation
+# $(call simulate,FILE_LIST,TOP,SEED) compiles and runs a testbench in four states
+SIM_RUN ?= $(SIMULATOR) sim --threads $(THREADS)
+SIM_VERILATE ?= $(SIMULATOR) verilate
+simulate = $(SIM_RUN) -f $(1) --top $(2) --seed $(3)
+
+# Equivalence
+# The checker refuses paths through a symbolic link and inputs in its working folder, so it works in the
+# real build folder with its inputs one folder below. Scan outputs are compared nowhere, and scan_en is held
+# low, because the chains exist only in the netlist.
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_STAGES ?= $(SYNTH_DIR)/stages
+EQUIV_DIR ?= $(abspath $(shell readlink -f $(BUILD)))/equiv
+EQUIV_CLOCKS ?= core_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3 cfg_clk
+EQUIV_WALL_S ?= 3600
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+equiv: $(EQUIV_NETLIST)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	@echo "equiv: writing the reference of $(TOP)"
+	$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out --threads $(THREADS) \
+	    --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES)
+	@echo "equiv: copying $(EQUIV_NETLIST) without scan_out"
+	perl -0pe 's/(module\s+$(TOP)\s*\([^;]*?),\s*scan_out\b/$$1/; s/\boutput\s*(\[\d+:\d+\])?\s*scan_out\s*;/wire $$1 scan_out;/' \
+	    $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v
+	cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages
+	printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	    "  - ['in/net.v', 'in/ref.v.boxes']" \
+	    "verilog_design1_top: '$(TOP)'" \
+	    "verilog_design2_top: '$(TOP)'" \
+	    "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(abspath $(SLOW_LIBS))))]" \
+	    "mode: replace" \
+	    "golden_x: free" \
+	    "coarse_cells: true" \
+	    "clock: [$(subst $(space),$(comma)$(space),$(strip $(EQUIV_CLOCKS)))]" \
+	    "control_rule: off" \
+	    "constants: {scan_en: 0}" \
+	    "hints: ['in/stages']" \
+	    "report_json: 'report.json'" \
+	    "log_file: 'eqcheck.log'" \
+	    "threads: $(THREADS)" \
+	    "budget_wall_s: $(EQUIV_WALL_S)" > $(EQUIV_DIR)/job.yaml
+	@echo "equiv: proving $(EQUIV_NETLIST) against the RTL"
+	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml
