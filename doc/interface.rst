@@ -233,12 +233,12 @@ given.
      - 4.0 ns
    * - ``scan_in``, ``scan_out`` (shift mode only)
      - the chain's clock at 10 ns
-     - 5.0 ns
-     - 5.0 ns
+     - 4.0 ns
+     - 4.0 ns
 
 The lane delays count from the arrival of ``lane_clkK`` at its pin, because the
 PHY launches the words on the rising edge of the clock that it forwards with
-them. The carrier and register delays count from the ideal clock at the
+them. The carrier and register delays count from the mean clock arrival at the
 block's registers. The ready signals carry the figure of the other direction
 of their edge. The resets are asynchronous, and ``scan_en`` and ``test_mode``
 are static within a mode.

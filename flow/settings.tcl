@@ -24,7 +24,7 @@ namespace eval layout {
     set flow(results) [flow_env FLOW_RESULTS build/flow]
     set flow(reports) $flow(results)/reports
     set flow(netlist) [flow_env SYNTH_NETLIST build/synth/keflavik_dpd.v]
-    set flow(sdc) [flow_env FLOW_SDC constraints/func.sdc]
+    set flow(sdc) [flow_env FLOW_SDC constraints/flow.sdc]
     set flow(top) keflavik_dpd
     set flow(threads) 4
 

@@ -1,7 +1,8 @@
 # Layout flow rules
 
 FLOW_DIR ?= build/flow
-FLOW_SDC ?= constraints/func.sdc
+FLOW_SDC ?= constraints/flow.sdc
+FLOW_SDC_SOURCES ?= constraints/func.sdc
 FLOW_SETTINGS := flow/settings.tcl
 FLOW_ECO_SCRIPTS ?= $(sort $(wildcard eco/*.tcl))
 TOP ?= keflavik_dpd
@@ -47,8 +48,8 @@ flow_settings = printf '%s\n' 'source $(FLOW_SETTINGS)' \
 # A stage runs again only when the content of one of its inputs changed: the key file
 # is rewritten only then, and the database depends on the key alone.
 define flow_stage
-$(FLOW_DIR)/$(1).key: $(word 2,$(flow_$(1))) $(FLOW_SDC) $(flow_inputs_$(1)) FORCE | $(FLOW_DIR)/logs
-	@{ sha256sum flow/$(word 1,$(flow_$(1))) $(word 2,$(flow_$(1))) $(FLOW_SDC) $(flow_inputs_$(1)); \
+$(FLOW_DIR)/$(1).key: $(word 2,$(flow_$(1))) $(FLOW_SDC) $(FLOW_SDC_SOURCES) $(flow_inputs_$(1)) FORCE | $(FLOW_DIR)/logs
+	@{ sha256sum flow/$(word 1,$(flow_$(1))) $(word 2,$(flow_$(1))) $(FLOW_SDC) $(FLOW_SDC_SOURCES) $(flow_inputs_$(1)); \
 	   $(call flow_settings,$(wordlist 3,9,$(flow_$(1)))) | sha256sum; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 

@@ -1,0 +1,157 @@
+# Keflavik-DPD scan shift mode
+
+# Clocks
+# Every domain shifts at 100 MHz
+foreach clock {core_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3 cfg_clk} {
+    create_clock -name $clock -period 10000 [get_ports $clock]
+    set_clock_uncertainty -setup 300 [get_clocks $clock]
+    set_clock_uncertainty -hold 8 [get_clocks $clock]
+}
+
+# Hold scan shift on, so that every flop takes its scan input and every clock gate is open
+set_case_analysis 1 [get_ports scan_en]
+# Hold test mode on, so that the reset pins bypass their synchronizers
+set_case_analysis 1 [get_ports test_mode]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Give the macros 10%, since their timing comes from a typical view only
+foreach macro {fakeram_256x64 fakeregfile_128x64 fakeram7_256x32} {
+    set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro]
+    set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$macro]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Count carrier and register budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+
+# core_clk: north edge, carrier inputs
+set core_outside [at_mean_arrival core_clk]
+set outside_of [dict create core_clk $core_outside]
+set north_inputs [get_ports {s_axis_c*_tdata[*] s_axis_c*_tvalid}]
+set_input_delay {*}$core_outside -max 375 $north_inputs
+set_input_delay {*}$core_outside -min 0 $north_inputs
+set_output_delay {*}$core_outside -max 425 [get_ports s_axis_c*_tready]
+set_output_delay {*}$core_outside -min 0 [get_ports s_axis_c*_tready]
+
+# core_clk: east edge, carrier outputs
+set east_outputs [get_ports {m_axis_c*_tdata[*] m_axis_c*_tvalid}]
+set_output_delay {*}$core_outside -max 425 $east_outputs
+set_output_delay {*}$core_outside -min 0 $east_outputs
+set_input_delay {*}$core_outside -max 375 [get_ports m_axis_c*_tready]
+set_input_delay {*}$core_outside -min 0 [get_ports m_axis_c*_tready]
+
+# lane_clk0 to 3: west edge
+# The PHY's forwarded clock matters only in functional mode, so here the budget counts from the mean arrival.
+foreach lane {0 1 2 3} {
+    dict set outside_of lane_clk$lane [at_mean_arrival lane_clk$lane]
+    set lane_inputs [get_ports "lane${lane}_*"]
+    set_input_delay {*}[dict get $outside_of lane_clk$lane] -max 1830 $lane_inputs
+    set_input_delay {*}[dict get $outside_of lane_clk$lane] -min 200 $lane_inputs
+}
+
+# cfg_clk: south edge, register port
+set cfg_outside [at_mean_arrival cfg_clk]
+dict set outside_of cfg_clk $cfg_outside
+set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$cfg_outside -max 4000 $register_inputs
+set_input_delay {*}$cfg_outside -min 0 $register_inputs
+set register_outputs [get_ports {reg_ack reg_rdata[*] reg_irq}]
+set_output_delay {*}$cfg_outside -max 4000 $register_outputs
+set_output_delay {*}$cfg_outside -min 0 $register_outputs
+
+# Scan chains, 4 ns outside the block at each end
+set chain 0
+foreach clock [concat [lrepeat 16 core_clk] lane_clk0 lane_clk1 lane_clk2 lane_clk3 cfg_clk] {
+    set outside [dict get $outside_of $clock]
+    set_input_delay {*}$outside -max 4000 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$outside -max 4000 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
+    incr chain
+}
+
+# Asynchronous resets
+# Give each reset pin its domain's clock, so that every input has a delay
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+foreach lane {0 1 2 3} {
+    set_input_delay -clock lane_clk$lane 0 [get_ports lane_rst_n$lane]
+}
+set_input_delay -clock cfg_clk 0 [get_ports cfg_rst_n]
+
+set reset_pins [get_ports {core_rst_n lane_rst_n* cfg_rst_n}]
+# Bound the reset pins to one shift period in place of setup and recovery, because test mode passes them
+# straight to the registers and the tester changes them only between shifts
+set_max_delay -ignore_clock_latency 10000 -from $reset_pins
+# Drop hold from the reset pins, which the tester holds through the shift
+set_false_path -hold -from $reset_pins
+
+# Crossings
+set period [dict create]
+set domain [dict create]
+foreach clock [all_clocks] {
+    dict set period [get_name $clock] [get_property $clock period]
+    foreach cell [all_registers -clock $clock -cells] {
+        dict set domain [get_full_name $cell] [get_name $clock]
+    }
+}
+
+# Bound each Gray pointer bit from its register to the synchronizer's first stage, 600 ps so that all
+# bits of a pointer arrive within one core cycle. Pointer registers are recognized by gray in their names.
+set gray_inputs {}
+foreach cell [get_cells -hierarchical *sync_stage1*] {
+    set name [get_full_name $cell]
+    if {![dict exists $domain $name]} continue
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[get_name $pin] eq "D"} {
+            set data $pin
+        }
+    }
+    foreach source [get_fanin -to $data -flat -startpoints_only -only_cells] {
+        set source_name [get_full_name $source]
+        if {![string match *gray* $source_name] || ![dict exists $domain $source_name]} continue
+        if {[dict get $domain $source_name] eq [dict get $domain $name]} continue
+        lappend gray_inputs [get_full_name $data]
+        # Bound the pointer bit to 600 ps
+        set_max_delay -ignore_clock_latency 600 -from $source -to $data
+        # Drop hold on the pointer bit, which its synchronizer samples at any time
+        set_false_path -hold -from $source -to $data
+    }
+}
+
+# Collect the launch points of each clock, its registers and the inputs timed on it
+dict lappend launch_points core_clk {*}$north_inputs {*}[get_ports m_axis_c*_tready]
+foreach lane {0 1 2 3} {
+    dict lappend launch_points lane_clk$lane {*}[get_ports "lane${lane}_*"]
+}
+dict lappend launch_points cfg_clk {*}$register_inputs
+foreach clock [all_clocks] {
+    dict lappend launch_points [get_name $clock] {*}[all_registers -clock $clock -output_pins]
+}
+
+# Bound every other crossing to one period of the receiving clock. These are synchronized levels, which a
+# synchronizer samples at any time, and held words, which are read only after their level has crossed.
+foreach launching [dict keys $launch_points] {
+    set crossing_ends [dict create]
+    foreach pin [get_fanout -from [dict get $launch_points $launching] -flat -endpoints_only] {
+        if {[$pin is_top_level_port] || [get_full_name $pin] in $gray_inputs} continue
+        set cell [get_full_name [$pin instance]]
+        if {[dict exists $domain $cell] && [dict get $domain $cell] ne $launching} {
+            dict lappend crossing_ends [dict get $domain $cell] $pin
+        }
+    }
+    foreach receiving [dict keys $crossing_ends] {
+        set pins [dict get $crossing_ends $receiving]
+        # Bound the levels and words to one receiving period
+        set_max_delay -ignore_clock_latency [dict get $period $receiving] -from [get_clocks $launching] -to $pins
+        # Drop hold on the levels and words, since none is sampled on a known edge
+        set_false_path -hold -from [get_clocks $launching] -to $pins
+    }
+}
