@@ -1,0 +1,47 @@
+# Keflavik-DPD build
+
+TOP := keflavik_dpd
+BUILD := build
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+PYTHON ?= python3
+
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+include mk/flow.mk
+include mk/model.mk
+
+.PHONY: all test test-model bench mutants early place signoff clean
+
+# Layout, database and hand-off views
+all: flow-final
+
+# Continuous integration: model self-test, bench, placement, equivalence, early sign-off
+test: test-model bench place flow-check equiv early
+	@echo "test: all stages passed"
+
+test-model:
+	@echo "test: reference model self-test"
+	$(PYTHON) -m pytest -q model
+
+bench:
+	@echo "test: sign-off lock, design and bench"
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+mutants:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only mutants,coverage --out $(BUILD)/signoff/mutants
+
+# Placement through detailed placement, with its picture and floorplan check
+place: flow-place
+
+early: $(FLOW_DIR)/detail_place.def
+	@echo "test: early sign-off on the placed design"
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/detail_place.def --out $(BUILD)/signoff/early
+
+# Whole sign-off from a clean build
+signoff: flow-final
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP)
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/signoff $(BUILD)/equiv $(BUILD)/model
