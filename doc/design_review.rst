@@ -37,9 +37,10 @@ each of them held and was fixed in the design.
      - Four updates per pair with pairs every 4.32 cycles leave 0.32 cycles
        spare. A swap after every sweep builds a backlog that overflows the
        residual FIFO and then the lane buffers.
-     - Residual at half the transmit rate (a pair every 8.65 cycles, the
-       engine 46% busy), an eight-pair residual FIFO, at least two sweeps
-       between automatic swaps.
+     - Residual at half the transmit rate (a pair every 8.65 cycles against six
+       cycles of engine time, the engine about 69% busy), an eight-pair
+       residual FIFO, at least two sweeps between automatic swaps. At TAPS = 2
+       two sweeps and a swap take 68 cycles, against 69.2 cycles of arrivals.
      - test=swap at the minimum interval, with an assertion that the residual
        FIFO never overflows
    * - R4
@@ -135,15 +136,16 @@ each of them held and was fixed in the design.
      - serious
      - The 185 x 123 um outline leaves 0.058 um² for each logic cell, the
        size of the smallest gate.
-     - Working outline of 200 x 133 um from kit cell areas, recomputed from the
-       first synthesis count.
+     - Working outline from kit cell areas, recomputed from the first
+       synthesis count to a core of 238.68 x 159.84 um at 51.9% (commit
+       e427f5c).
      - floorplan check (utilization), sign-off placement
    * - R15
      - serious
      - The floorplan sketch stacked 117.6 um of macros in a 61.5 um half and
        left the arithmetic at about 69% local density.
      - To-scale region table with each band's macros in one row of facing
-       pairs, flush with the core edge, with 6 to 8 um pin channels.
+       pairs, flush with the core edge, with pin channels of 7.02 um.
      - first floorplan picture, floorplan check (orientation, keep-outs,
        utilization), sign-off macros
    * - R16
@@ -151,7 +153,9 @@ each of them held and was fixed in the design.
      - Placement adds about 15%, so TAPS = 2 places about 59,000 cells and no
        TAPS reaches 50,000.
      - The estimate includes placement, the mixer shares its multipliers, and
-       TAPS is set at the first count without padding or cutting.
+       TAPS is set at the first count without padding or cutting. TAPS = 2
+       gave 94,892 synthesized and 99,528 placed cells (commit e427f5c), so
+       the planned size is corrected to about 100,000.
      - sign-off size, first synthesis and placed counts in the run table
    * - R17
      - serious

@@ -2,10 +2,11 @@
 Keflavik-DPD integration notes
 ==============================
 
-``keflavik_dpd`` is one hardened block with its own supply grid up to M7. You
-place it with its lane pins toward the receive converter's PHY, its carrier
-inputs toward the channelizer and its outputs toward the transmit framer. The
-ports, budgets and registers are given in the Keflavik-DPD interface.
+``keflavik_dpd`` is one hardened block of 243.0 x 164.16 um with its own
+supply grid up to M7. You place it with its lane pins toward the receive
+converter's PHY, its carrier inputs toward the channelizer and its outputs
+toward the transmit framer. The ports, budgets and registers are given in the
+Keflavik-DPD interface.
 
 Clocks
 ======
@@ -94,9 +95,10 @@ Routing reservation and supplies
 
 The block routes on M1 to M7 and leaves M8 and above to the top. One third of
 the M7 tracks is kept free for the top's vertical buses. The free tracks form
-bands of 64 tracks (4.1 um) at a pitch of 192 tracks (12.3 um), and the block
-has no shape in them. The block's LEF gives their positions. You can route
-vertical M7 wires through every band across the block.
+20 bands of 64 tracks (4.1 um) at a pitch of 192 tracks (12.3 um), counted
+from the block's west edge, and the block has no shape in them. The block's
+LEF gives their positions. You can route vertical M7 wires through every band
+across the block.
 
 The block's supply pins are its VDD and VSS straps on M7 between the bands.
 Connect them from the top's M8 grid at every strap. The block's static IR drop
@@ -118,7 +120,7 @@ Scan
 ====
 
 The block has 21 chains, each within one clock domain: ``scan_in[15:0]`` and
-``scan_out[15:0]`` for 16 ``core_clk`` chains of about 830 flops,
+``scan_out[15:0]`` for 16 ``core_clk`` chains of about 1,130 flops,
 ``[19:16]`` for ``lane_clk0`` to ``lane_clk3`` and ``[20]`` for ``cfg_clk``.
 In the ``shift`` mode you hold ``scan_en`` and ``test_mode`` high and run every
 clock at 100 MHz. ``test_mode`` makes the reset ports reach the flops directly,

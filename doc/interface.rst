@@ -358,8 +358,10 @@ From the release on, one word is taken from every lane in the same core cycle
 whenever all four buffers hold a word. Lanes 0 and 1 form a band 0 pair, and
 lanes 2 and 3 a band 1 pair. Pair r (r = 0 for the markers) goes into the
 band's eight-pair residual FIFO with its base S_BASE + 2r. A pair that meets a
-full residual FIFO is dropped and sets STATUS res_overflow of its band, which
-never happens in normal traffic.
+full residual FIFO is dropped and sets STATUS res_overflow of its band. This
+never happens in normal traffic. It can happen when host bank accesses during
+adaptation come faster than the specification's section on swaps allows for
+the chosen swap interval.
 
 Loss of alignment
 -----------------

@@ -3,14 +3,14 @@ Keflavik-DPD specification
 ===========================
 
 Keflavik-DPD is the passive-intermodulation (PIM) avoidance predistortion
-engine of a multi-band FDD radio unit. It adds anti-phase intermodulation
-terms to four transmit carriers, so that the products that land in the uplink
-are nulled at the antenna. An LMS loop adapts the terms from the uplink
-residual, which the receive converter's PHY sends on four lanes. The design is
-one flat block, ``keflavik_dpd``, in ASAP7 at 1.0625 GHz, with eight SRAM
-macros, four asynchronous lane clocks, a register clock and about 50,000 placed
-cells. Its ports, timing budgets and registers are given in the Keflavik-DPD
-interface, which you need alongside this document.
+engine of a multi-band FDD radio unit. It adds anti-phase intermodulation terms
+to four transmit carriers, so that the products that land in the uplink are
+nulled at the antenna. An LMS loop adapts the terms from the uplink residual,
+which the receive converter's PHY sends on four lanes. The design is one flat
+block, ``keflavik_dpd``, in ASAP7 at 1.0625 GHz, with eight SRAM macros, four
+asynchronous lane clocks, a register clock and about 100,000 placed cells. Its
+ports, timing budgets and registers are given in the Keflavik-DPD interface,
+which you need alongside this document.
 
 Data flow
 =========
@@ -39,9 +39,8 @@ every carrier (a set). For carrier K and its sample x = x_K[n]:
    delayed basis and updates the standby coefficient set, which a swap makes
    active.
 
-TAPS is set in ``dpd_pkg`` (default 2) and accepts 2 to 4. It is fixed at the
-first synthesis count, to the value whose placed size comes nearest 50,000
-cells.
+TAPS is set in ``dpd_pkg`` and accepts 2 to 4. It is 2, which the first
+synthesis count settled (see Size below).
 
 Units
 =====
@@ -84,7 +83,7 @@ Units
      - ``u_xmix``
      - ``core_clk``
      - four squares, eight products, eight NCO rotations, eight NCOs
-     - 14 to 20
+     - 18
    * - Delay line
      - ``u_delay0`` to ``3``
      - ``core_clk``
@@ -116,14 +115,52 @@ Units
      - configuration, status, bank and capture windows
      - 0
 
-At TAPS = 3 this is about 64 to 70 real multipliers. A pipelined 16x16
-multiplier is about 700 ASAP7 cells, which gives about 46,000 cells of
-arithmetic and 14,000 of storage and control, roughly 60,000 synthesized cells
-at TAPS = 3 and 52,000 at TAPS = 2. Placement adds about 15% (hold buffers at
-some 670 macro inputs, the clock trees, shift-path hold buffers). About 15,500
-flops are expected, the shadow taps included. If the placed count stays well
-above 50,000 at TAPS = 2, the planned size is corrected, and the design is
-neither padded nor cut.
+At TAPS = 2 this is 56 real multipliers, eight of them squarers.
+
+Size
+----
+
+TAPS = 2, the smallest value accepted, was chosen at the first synthesis count.
+The counts below come from the first synthesis and the first placement, both of
+commit e427f5c.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Count at TAPS = 2
+     - Estimate
+     - Built
+   * - Synthesized standard cells
+     - 52,000
+     - 94,892
+   * - Placed standard cells, taps excluded
+     - 60,000
+     - 99,528
+   * - Flops
+     - 15,500
+     - 20,339
+   * - Clock gates
+     -
+     - 182
+   * - Synthesized cell area (um²)
+     -
+     - 14,250
+
+All flops but 20 have a scan twin. The 20 without are the reset synchronizer
+flops, which keep their asynchronous reset. The placement holds 104,821
+instances, of which 5,285 are tap cells and 8 are macros.
+
+The estimate took a pipelined multiplier as about 700 cells. In this library,
+without the half-adder and fractional-drive cells that the flow bars, each
+real 16x17 multiplier with its operand multiplexers, rounding and saturation
+takes about 1,000 to 1,300 cells. The full-adder cells have inverted outputs,
+which bring about 17,000 inverters, and the pipelines hold about 5,000 more
+flops than estimated. TAPS = 3 would add about 3,500 cells to each injector,
+about 14,000 in all (a synthesis of the injector alone gives 7,287 cells at
+TAPS = 2 and 10,785 at TAPS = 3). The planned size of about 50,000 placed cells
+is therefore corrected to about 100,000, and the design is neither padded nor
+cut.
 
 Arithmetic
 ==========
@@ -249,39 +286,46 @@ One slot per four cycles gives 1062.5 MHz / 4 = 265.6 M sets/s against the
 sustained rate as ``carrier_msps``.
 
 Latency counts per carrier from its own input handshake, as the interface
-defines it. The limit is 20 cycles. The budget below assumes the four
-handshakes of a set fall in one cycle, and the three cycles left over are the
-skew within a set that the interface allows.
+defines it, and the limit is 20 cycles. The stages below are those of the RTL
+for a set whose four handshakes fall on one edge. Each row gives the edge,
+counted from the handshake edge, at which the stage's result is registered.
 
 .. list-table::
    :header-rows: 1
    :widths: 80 20
 
-   * - Step
-     - Cycles
-   * - Input FIFO and slot start
+   * - Stage
+     - Edge
+   * - Input FIFO, slot start flag and the slot's sample register
+     - 1
+   * - Every unit takes the slot start (step 1)
      - 2
-   * - Square, product and NCO rotation (three two-stage multiplies)
-     - 6
-   * - Scaling, rounding, saturation
-     - 1
-   * - Mixer sharing across carriers (worst carrier)
-     - 3
-   * - Injector tap-0 products (two stages) and sum with the older taps,
-       prepared earlier
-     - 3
-   * - Sum with the delayed carrier sample and saturation
-     - 1
-   * - Output FIFO to ``tvalid``
-     - 1
-   * - Total, worst carrier
-     - 17
+   * - Mixer, cross terms of carrier k held (square, product and NCO rotation,
+       each a partial-product stage and a rounding stage, one carrier per
+       cycle)
+     - 7 + k
+   * - Basis builder, b0 and b1 held (one squarer and one scaling multiplier
+       shared over the slot)
+     - 9
+   * - Injector, cross terms of tap 0 selected and pre-added
+     - 11
+   * - Injector, partial products
+     - 12
+   * - Injector, products summed over the multipliers
+     - 13
+   * - Injector, sum with the sample and the earlier products, rounded and
+       saturated into the output register
+     - 14
+   * - Output FIFO, ``m_axis_cK_tvalid`` and ``tdata`` from flops
+     - 15
 
-The self terms need only two chained multiplies after \|x\|², so they arrive
-before the cross terms. Any unit that shares hardware over the slot takes the
-latency of that sharing from the three spare cycles of the mixer row. The
-workload run reports ``injection_latency_cycles`` per carrier, and the skew run
-checks the limit with the allowed skew.
+The injector takes the terms of the older taps and b0 and b1 in the three
+steps before the cross terms of tap 0, so carrier 3's cross terms, held at edge
+10, set the latency of every carrier. The workload run measures 15 cycles on
+every carrier (``injection_latency_cycles``). When the handshakes of a set are
+skewed, the slot waits for the last one, so the earliest carrier's latency
+grows by the skew, to 18 cycles at the 3 cycles that the interface allows. The
+skew run checks this against the limit.
 
 Memories
 ========
@@ -428,11 +472,16 @@ carrier lo term 2w + 1, carrier hi term 2w, carrier hi term 2w + 1. One
 delay-line read per carrier serves its two updates. A sweep is 2·TAPS pairs,
 which updates all 8·TAPS used words once, and SWEEP_COUNT counts sweeps.
 
+The engine's three real multipliers form one complex product per cycle. A pair
+needs six, the rotations of its two residuals and then its four updates.
+Successive pairs overlap in the pipeline, so a pair can start six cycles after
+the one before, and with pairs every 8.65 cycles the engine is about
+6 / 8.65 = 69% busy.
+
 A bank word is read in cycle 0, reaches the wrapper's read register in cycle 1
 and is written in cycle 2. Updates go round-robin over 8·TAPS words, so a word
 is read again only 16 or more updates later, and no read meets a write of the
-same word in flight. The engine needs four bank cycles per pair, so it is busy
-about 4 / 8.65 = 46% of the time.
+same word in flight.
 
 Skipped updates
 ---------------
@@ -485,11 +534,24 @@ Every swap ends with p = 0 and restarts the count of sweeps for the automatic
 swap. The interface gives what a swap in the middle of a sweep leaves in the
 bank.
 
-A swap takes about 8·TAPS + 3 cycles (19 at TAPS = 2, 35 at TAPS = 4), during
-which 2.2 or 4.0 pairs arrive. With at least two sweeps (4·TAPS pairs) between
-swaps and 8.65 − 4 = 4.65 spare cycles per pair, the backlog clears in
-4·TAPS x 4.65 = 37 cycles at TAPS = 2 and 74 at TAPS = 4, more than the swap
-takes. The eight-pair residual FIFO covers the peak.
+A swap starts when the last pair's updates have been written, 19 cycles after
+that pair started. The next pairs may start during the last ten cycles of the
+stream, because their first bank access comes after its last. A swap therefore
+delays the next pair by 8·TAPS + 4 cycles beyond the normal spacing of six (20
+at TAPS = 2, 36 at TAPS = 4). With automatic swaps at the minimum interval of
+two sweeps, 4·TAPS pairs and a swap take 4·TAPS x 6 + 8·TAPS + 4 cycles (68 at
+TAPS = 2, 132 at TAPS = 4), against 4·TAPS x 8.65 cycles of arrivals (69.2 and
+138.4). The engine therefore keeps up, and the eight-pair residual FIFO holds
+the pairs that wait.
+
+A host bank access also drains the pipeline, so each one costs the engine up
+to about 20 cycles. At the minimum swap interval the engine has about one
+spare cycle in 69, so host bank accesses during adaptation faster than about
+one per 1,000 core cycles fill the residual FIFO, which then drops pairs and
+sets res_overflow. At a swap interval of three sweeps the spare time is about
+11% (one access per about 180 cycles), and with automatic swaps off about 30%
+(one access per about 70 cycles). Read the bank while the engine is disabled,
+or within these rates, if no pair may be dropped.
 
 Bank initialization and host access
 -----------------------------------
@@ -723,10 +785,9 @@ access is therefore done at most once.
 Floorplan
 =========
 
-The outline is rectangular at 1.5:1, sized so that the synthesized cells,
+The outline is rectangular at about 1.5:1, sized so that the synthesized cells,
 counted as scan flops where they will be swapped, and the macros fill 52% of
-the core. The working estimate uses kit cell areas (SDFHx1 at 0.3645 um², other
-cells about 0.09 um² on average) at TAPS = 2:
+the core. The cell figures come from the first synthesis (commit e427f5c):
 
 .. list-table::
    :header-rows: 1
@@ -734,22 +795,29 @@ cells about 0.09 um² on average) at TAPS = 2:
 
    * - Item
      - Area (um²)
-   * - 15,500 scan flops
-     - 5,650
-   * - 36,500 other cells
-     - 3,285
+   * - 94,892 standard cells
+     - 14,249.5
+   * - Scan twins of the 20,319 flops, added area
+     - 1,481.3
    * - Macros
-     - 4,073
+     - 4,073.0
    * - Total
-     - 13,008
+     - 19,803.8
    * - Core at 52%
-     - 25,015
-   * - Core at 1.5:1 (194 x 129 um), rounded up to 200 x 133 um
-     - 26,600
+     - 38,084
+   * - Core of 4,420 sites by 592 rows (238.68 x 159.84 um)
+     - 38,150.6
 
-The outline is recomputed from the first synthesis count and fixed at RTL
-freeze. The region table below is drawn to scale for the 200 x 133 um core,
-with x from the west edge and y from the south edge.
+The core's aspect ratio is 1.493 and its starting utilization 51.9%. The row
+count is a multiple of 8, so the core's top edge lies on the M4 track grid like
+its bottom edge, and the pins of the north macros, which are flush with it, sit
+on tracks. The core is inset 2.16 um from each edge of the die, which measures
+243.0 x 164.16 um. The outline is fixed at RTL freeze.
+
+The region table is drawn to scale for this core, with x from the west edge and
+y from the south edge of the core. The flow places the pins and the macros and
+guides the macros' own registers into the channels. Placement is otherwise
+free, and the other regions show where the units belong beside their pins.
 
 .. list-table::
    :header-rows: 1
@@ -760,38 +828,83 @@ with x from the west edge and y from the south edge.
      - y (um)
      - Contents
    * - Lane receivers
-     - 0 to 18
-     - four bands of 33, RX0 at the top
+     - 0 to 20
+     - four bands of 40, RX0 at the top
      - elastic buffers and both clock sides, beside their pins
    * - Band 0 macro row
-     - 22 to 95
-     - 91 to 133, flush with the core edge
+     - 22 to 90
+     - 118 to 160, flush with the core edge
      - capture0, bank0, DL0, DL1 in facing pairs
    * - LMS and deskew
-     - 22 to 95
-     - 42 to 91
+     - 22 to 90
+     - 42 to 118
      - LMS0 above, deskew in the middle, LMS1 below
    * - Band 1 macro row
-     - 22 to 95
+     - 22 to 90
      - 0 to 42, flush with the core edge
      - capture1, bank1, DL2, DL3 in facing pairs
    * - Basis and mixer
-     - 95 to 145
+     - 90 to 164
      - full height
      - basis0 and 1 north, mixer and NCOs in the middle, basis2 and 3 south
    * - Registers and bridge
-     - 95 to 145
-     - 0 to 12
+     - 90 to 164
+     - 0 to 14
      - beside the ``reg_`` pins
    * - Injectors and output FIFOs
-     - 145 to 200
+     - 164 to 239
      - halves
      - inject0, 1 and out0, 1 north, inject2, 3 and out2, 3 south
 
-The macros stand with their 42-um pin edges upright (orientations N and FN
-only), in pairs whose pin edges face each other across a channel of 6 to 8 um.
-A row holds 2 x 8.36 + 2 x 16.72 = 50.2 um of macros and two channels, at most
-66 um, which fits the 73 um of the region. Each channel holds the macros'
+The macros are placed as below, with the lower-left corner in the die's
+coordinates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 16 34
+
+   * - Instance
+     - Macro
+     - Orientation
+     - Lower-left corner (um)
+   * - ``u_capture0``
+     - ``fakeram7_256x32``
+     - FN
+     - 24.192, 120.000
+   * - ``u_lms0``
+     - ``fakeregfile_128x64``
+     - N
+     - 39.572, 128.400
+   * - ``u_delay0``
+     - ``fakeram_256x64``
+     - FN
+     - 49.012, 120.000
+   * - ``u_delay1``
+     - ``fakeram_256x64``
+     - N
+     - 72.752, 120.000
+   * - ``u_capture1``
+     - ``fakeram7_256x32``
+     - FN
+     - 24.192, 2.160
+   * - ``u_lms1``
+     - ``fakeregfile_128x64``
+     - N
+     - 39.572, 2.160
+   * - ``u_delay2``
+     - ``fakeram_256x64``
+     - FN
+     - 49.012, 2.160
+   * - ``u_delay3``
+     - ``fakeram_256x64``
+     - N
+     - 72.752, 2.160
+
+The macros stand with their pin edges upright (orientations N and FN only).
+The first macro of each pair is turned FN, so its pin edge faces its
+partner's across a channel of 7.02 um, and the two pairs of a row stand back
+to back, 1.08 um apart. A row holds 2 x 8.36 + 2 x 16.72 = 50.16 um of macros,
+two channels and the gap, 65.28 um in all. Each channel holds the macros'
 first registers and their hold buffers, three to five per input. The macros
 sit flush with the core edge, because rows shorter than 14 um beside a macro
 get no taps. Band 0 lives in the north half and band 1 in the south half, and
@@ -808,9 +921,9 @@ Signals and supplies use M1 to M7 only. M7 runs vertically, and one third of
 its tracks carries no shape of the block, so the top can route its buses
 across. At the M7 pitch of 64 nm the reserved tracks form bands of 64 tracks
 (4.1 um) at a pitch of 192 tracks (12.3 um), which leaves the block 128 tracks
-(8.2 um) between bands and reserves exactly 64 / 192 = 1/3. The 200 um core
-holds 16 such periods, and no point of the core is more than half a band
-(2.0 um) from the block's own M7.
+(8.2 um) between bands and reserves exactly 64 / 192 = 1/3. The bands are
+counted from the die's west edge, and the 243 um die holds 20 of them. No
+point of the core is more than half a band (2.0 um) from the block's own M7.
 
 The grid has M1 and M2 rails, M5 vertical and M6 horizontal straps, and M7
 vertical straps between the bands, which are the block's supply pins. Every
@@ -864,10 +977,12 @@ Scan
 
 Chains are kept within one clock domain: 16 on ``core_clk``, one for each lane
 clock and one for ``cfg_clk``, 21 in all, each with its own ``scan_in`` and
-``scan_out`` bit. About 15,500 flops give core chains of about 830 flops, so one
-load takes about 8.3 us at 100 MHz. Flops are swapped to scan flops after the
-floorplan and stitched by location after global placement. No chain ends on
-the first stage of a synchronizer, and ``scan_en`` has its own buffer tree.
+``scan_out`` bit. In the first placement (commit e427f5c) the 20,319 scan flops
+form core chains of 1,126 or 1,127 flops, lane chains of 549 and a cfg chain of
+93, so one load takes about 11.3 us at 100 MHz. Flops are swapped to scan flops
+after the floorplan and stitched by location after global placement. No chain
+ends on the first stage of a synchronizer, and ``scan_en`` has its own buffer
+tree.
 
 Crossings and timing exceptions
 ===============================
@@ -905,9 +1020,20 @@ There are no clock groups and no multicycle paths. The exceptions are:
      - maximum delay of one period of the receiving clock, hold false
      - The words are held from before the qualifying level rises until after
        it has been seen, two receiving cycles or more.
-   * - Reset ports to the asynchronous pins of ``dpd_reset_sync``
-     - false path
-     - Assertion is asynchronous by design, and the release is retimed by the
-       synchronizer's two flops.
+   * - Reset ports (``core_rst_n``, ``lane_rst_nK``, ``cfg_rst_n``)
+     - ``set_max_delay -ignore_clock_latency`` of one period of the port's own
+       clock (10 ns in ``shift``), ``set_false_path -hold``
+     - Assertion is asynchronous by design, and the synchronizer's two flops
+       retime the release, so the bound stands in for a recovery check. In
+       ``shift``, ``test_mode`` passes the ports straight to the flops, and
+       the tester changes them only between shifts.
 
 The Gray pointer report gives each pointer's delay and bit spread at SS and FF.
+
+Sign-off uses one set of constraints per mode (``constraints/func.sdc`` and
+``constraints/shift.sdc``), each of which fixes ``scan_en`` and ``test_mode``
+by case analysis. The layout flow reads its own set
+(``constraints/flow.sdc``), which sources the functional constraints, releases
+the case analysis on both controls and bounds every path from them to 10 ns.
+Placement and repair therefore also see the shift paths and the reset bypass
+and mend their hold, while sign-off times each mode on its own.
