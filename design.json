@@ -105,7 +105,15 @@
     "seconds": 40,
     "timescale": "1ps/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=restart",
+      "+test=resets",
+      "+test=backpressure",
+      "+test=registers",
+      "+test=swap",
+      "+test=fullscale",
+      "+test=skew",
+      "+test=closedloop"
     ]
   },
   "spec": "doc/specification.rst",
@@ -119,8 +127,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/func.sdc",
-      "constraints/shift.sdc"
+      "constraints/flow.sdc"
     ]
   },
   "goal": {
