@@ -323,12 +323,13 @@ Lane start after a reset
 ------------------------
 
 Lane K writes no word into its buffer while ``lane_rst_nK`` or
-``core_rst_n`` is low, and both resets are released through two-flop
-synchronizers on ``lane_clkK``. The first word taken is the first valid word
-sampled at or after the third rising edge of ``lane_clkK`` after the later of
-the two resets rises. Words before it are ignored. A rise within the
-synchronizer's setup window of an edge may or may not count that edge, so a PHY
-that must not lose a word starts sending at the fourth edge.
+``core_rst_n`` is low, and both resets are released through synchronizers on
+``lane_clkK`` (two flops with asynchronous reset, then two plain flops). The
+first word taken is the first valid word sampled at or after the fifth rising
+edge of ``lane_clkK`` after the later of the two resets rises. Words before it
+are ignored. A rise within the synchronizer's setup window of an edge may or
+may not count that edge, so a PHY that must not lose a word starts sending at
+the sixth edge.
 
 A lane reset alone only stops the writes, and the lane keeps the write pointer
 of its buffer. Only a core reset clears a lane's write pointer and overflow
@@ -854,9 +855,12 @@ their contents are defined only after a capture has completed.
 Resets
 ======
 
-Every domain is reset on its own through its active-low port, asserted
-asynchronously and released through a two-flop synchronizer of its own clock.
-No port accepts a transfer while the logic behind it is in reset. A reset must
+Every domain is reset on its own through its active-low port. The port gates
+of ``tready``, ``tvalid`` and ``reg_ack`` follow the reset at once, and the
+logic of the domain takes it through a synchronizer of its own clock, so it
+enters and leaves reset a few edges later (two edges after the assertion and
+four after the release). No port accepts a transfer while the logic behind it
+is in reset. A reset must
 be held for at least three cycles of its clock, with the clock running. A core
 reset must also last at least three cycles of every lane clock, with the lane
 clocks running, because it clears the write side of every lane.

@@ -761,14 +761,18 @@ clocks. The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
 ``test_mode`` are 1 and all six clocks run at 100 MHz.
 
 Every domain has its own active-low reset (``core_rst_n``, ``lane_rst_n0`` to
-``3``, ``cfg_rst_n``), asserted asynchronously and released through
-``dpd_reset_sync``, two flops of its own clock. Only these flops have an
-asynchronous reset. Every other flop has a synchronous reset or none, because
-no ASAP7 scan flop has a reset pin. In ``test_mode`` the synchronizers pass the
-port's reset straight through. ``s_axis_cK_tready``, ``m_axis_cK_tvalid`` and
-``reg_ack`` come from flops ANDed with the synchronizer output of their domain,
-so they fall as soon as the reset is asserted and no port accepts a transfer
-while the logic behind it is in reset. The effect of each reset alone is given
+``3``, ``cfg_rst_n``), taken by ``dpd_reset_sync`` of its own clock. Its two
+first flops are set to reset asynchronously and released on the clock, and
+only these flops have an asynchronous reset. Two plain flops follow them and
+give the reset of every other flop, which is synchronous or absent, because no
+ASAP7 scan flop has a reset pin. The plain stages keep the asynchronous
+assertion away from every data pin, so the reset reaches the logic two edges
+after it is asserted and leaves it four edges after it is released. In
+``test_mode`` both outputs pass the port's reset straight through.
+``s_axis_cK_tready``, ``m_axis_cK_tvalid`` and ``reg_ack`` come from flops
+ANDed with the asynchronous output of their domain's synchronizer, so they fall
+as soon as the reset is asserted and no port accepts a transfer while the logic
+behind it is in reset. The effect of each reset alone is given
 in the interface.
 
 The register bridge uses a four-phase level handshake. The cfg side forwards a
@@ -1023,7 +1027,7 @@ There are no clock groups and no multicycle paths. The exceptions are:
    * - Reset ports (``core_rst_n``, ``lane_rst_nK``, ``cfg_rst_n``)
      - ``set_max_delay -ignore_clock_latency`` of one period of the port's own
        clock (10 ns in ``shift``), ``set_false_path -hold``
-     - Assertion is asynchronous by design, and the synchronizer's two flops
+     - Assertion is asynchronous by design, and the synchronizer's flops
        retime the release, so the bound stands in for a recovery check. In
        ``shift``, ``test_mode`` passes the ports straight to the flops, and
        the tester changes them only between shifts.

@@ -3,11 +3,14 @@ module dpd_reset_sync (
   input  logic clk,
   input  logic rst_in_n,
   input  logic test_mode,
-  output logic rst_out_n
+  output logic rst_out_n,
+  output logic rst_sync_n
 );
 
   logic release_stage1;
   logic release_stage2;
+  logic hold_stage1;
+  logic hold_stage2;
 
   // Assert at once, release after two edges
   always_ff @(posedge clk or negedge rst_in_n) begin
@@ -20,7 +23,15 @@ module dpd_reset_sync (
     end
   end
 
+  // Carry the reset to the synchronous logic through two plain stages.
+  // The asynchronous assertion then reaches only the port gates, never a data pin.
+  always_ff @(posedge clk) begin
+    hold_stage1 <= release_stage2;
+    hold_stage2 <= hold_stage1;
+  end
+
   // Pass the port reset straight through in test mode
   assign rst_out_n = test_mode ? rst_in_n : release_stage2;
+  assign rst_sync_n = test_mode ? rst_in_n : hold_stage2;
 
 endmodule

@@ -78,7 +78,9 @@ module keflavik_dpd
 
   // Resets
   logic       core_reset_n;
+  logic       core_gate_n;
   logic       cfg_reset_n;
+  logic       cfg_gate_n;
   logic [3:0] lane_reset_n;
   logic [3:0] lane_core_reset_n;
   logic [3:0] lane_clk;
@@ -91,32 +93,36 @@ module keflavik_dpd
 
   dpd_reset_sync u_core_reset (
     .clk       (core_clk),
-    .rst_in_n  (core_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_reset_n)
+    .rst_in_n   (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (core_gate_n),
+    .rst_sync_n (core_reset_n)
   );
 
   dpd_reset_sync u_cfg_reset (
     .clk       (cfg_clk),
-    .rst_in_n  (cfg_rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (cfg_reset_n)
+    .rst_in_n   (cfg_rst_n),
+    .test_mode  (test_mode),
+    .rst_out_n  (cfg_gate_n),
+    .rst_sync_n (cfg_reset_n)
   );
 
   // Each lane domain takes its own reset for its writes and the core reset for its pointers
   for (genvar k = 0; k < 4; k++) begin : g_lane_reset
     dpd_reset_sync u_lane_reset (
       .clk       (lane_clk[k]),
-      .rst_in_n  (lane_rst_in_n[k]),
-      .test_mode (test_mode),
-      .rst_out_n (lane_reset_n[k])
+      .rst_in_n   (lane_rst_in_n[k]),
+      .test_mode  (test_mode),
+      .rst_out_n  (),
+      .rst_sync_n (lane_reset_n[k])
     );
 
     dpd_reset_sync u_lane_core_reset (
       .clk       (lane_clk[k]),
-      .rst_in_n  (core_rst_n),
-      .test_mode (test_mode),
-      .rst_out_n (lane_core_reset_n[k])
+      .rst_in_n   (core_rst_n),
+      .test_mode  (test_mode),
+      .rst_out_n  (),
+      .rst_sync_n (lane_core_reset_n[k])
     );
   end
 
@@ -611,14 +617,14 @@ module keflavik_dpd
   );
 
   // Gate the handshake flops with the asynchronously asserted core reset
-  assign s_axis_c0_tready = carrier_tready[0] & core_reset_n;
-  assign s_axis_c1_tready = carrier_tready[1] & core_reset_n;
-  assign s_axis_c2_tready = carrier_tready[2] & core_reset_n;
-  assign s_axis_c3_tready = carrier_tready[3] & core_reset_n;
-  assign m_axis_c0_tvalid = output_tvalid[0] & core_reset_n;
-  assign m_axis_c1_tvalid = output_tvalid[1] & core_reset_n;
-  assign m_axis_c2_tvalid = output_tvalid[2] & core_reset_n;
-  assign m_axis_c3_tvalid = output_tvalid[3] & core_reset_n;
+  assign s_axis_c0_tready = carrier_tready[0] & core_gate_n;
+  assign s_axis_c1_tready = carrier_tready[1] & core_gate_n;
+  assign s_axis_c2_tready = carrier_tready[2] & core_gate_n;
+  assign s_axis_c3_tready = carrier_tready[3] & core_gate_n;
+  assign m_axis_c0_tvalid = output_tvalid[0] & core_gate_n;
+  assign m_axis_c1_tvalid = output_tvalid[1] & core_gate_n;
+  assign m_axis_c2_tvalid = output_tvalid[2] & core_gate_n;
+  assign m_axis_c3_tvalid = output_tvalid[3] & core_gate_n;
   assign m_axis_c0_tdata = output_tdata[0];
   assign m_axis_c1_tdata = output_tdata[1];
   assign m_axis_c2_tdata = output_tdata[2];
@@ -779,7 +785,7 @@ module keflavik_dpd
   );
 
   // Gate the acknowledge with the asynchronously asserted cfg reset
-  assign reg_ack = bridge_ack & cfg_reset_n;
+  assign reg_ack = bridge_ack & cfg_gate_n;
 
   dpd_regs u_regs (
     .clk            (core_clk),
