@@ -6,6 +6,9 @@ set stage [flow_env FLOW_STAGE global_place]
 if {$stage eq "global_place"} {
     flow_open scan_swap $stage
 
+    # Buffer every data port, so that each one sees a single cell of the block
+    buffer_ports -inputs -outputs
+
     # Place with timing and routes in view
     global_placement -timing_driven -routability_driven -density $layout::place(density) \
         -overflow $layout::place(overflow)

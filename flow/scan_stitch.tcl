@@ -157,9 +157,9 @@ foreach {clock count} $layout::scan(chains) {
     }
     foreach part [split_cells $flops($clock) $count] {
         set order [serpentine $part $stripe]
-        if {[regexp {sync_stage1} [[lindex $order end] getName]]} {
+        if {[regexp {sync_stage1|hold_stage1} [[lindex $order end] getName]]} {
             set index [llength $order]
-            while {[incr index -1] >= 0 && [regexp {sync_stage1} [[lindex $order $index] getName]]} {}
+            while {[incr index -1] >= 0 && [regexp {sync_stage1|hold_stage1} [[lindex $order $index] getName]]} {}
             if {$index < 0} {
                 flow_fail "chain $chain holds only synchronizer first stages"
             }

@@ -604,7 +604,7 @@ def main():
         clocks = {clock_of(flop) for flop in chain}
         if clocks != {clock}:
             faults.append(f"chain {index} clocked by {sorted(map(str, clocks))}, wants {clock}")
-        if chain and "sync_stage1" in chain[-1]:
+        if chain and ("sync_stage1" in chain[-1] or "hold_stage1" in chain[-1]):
             faults.append(f"chain {index} ends on {chain[-1]}")
         for flop in chain:
             chained[flop] = index
