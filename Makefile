@@ -8,6 +8,10 @@ PYTHON ?= python3
 
 .DEFAULT_GOAL := all
 
+# Netlist that equivalence proves: the last of the placement flow
+EQUIV_NETLIST = $(FLOW_DIR)/detail_place.v
+FLOW_DIR = $(BUILD)/flow
+
 include tools/tools.mk
 include mk/flow.mk
 include mk/model.mk

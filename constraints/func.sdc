@@ -72,7 +72,8 @@ set_output_delay {*}$cfg_outside -max 4000 $register_outputs
 set_output_delay {*}$cfg_outside -min 0 $register_outputs
 
 # Scan chains
-# The chains carry nothing in this mode, so each port gets its chain's clock and the whole period.
+# The chains carry nothing in this mode, so each port gets its chain's clock and a nominal 100 ps;
+# scan_en held at 0 leaves no timed path through them.
 set outside_of [dict create core_clk $core_outside cfg_clk $cfg_outside]
 foreach lane {0 1 2 3} {
     dict set outside_of lane_clk$lane [at_mean_arrival lane_clk$lane]
@@ -80,8 +81,10 @@ foreach lane {0 1 2 3} {
 set chain 0
 foreach clock [concat [lrepeat 16 core_clk] lane_clk0 lane_clk1 lane_clk2 lane_clk3 cfg_clk] {
     set outside [dict get $outside_of $clock]
-    set_input_delay {*}$outside 0 [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}$outside 0 [get_ports "scan_out\[$chain\]"]
+    set_input_delay {*}$outside -max 100 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$outside -max 100 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
     incr chain
 }
 

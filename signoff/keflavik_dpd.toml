@@ -47,6 +47,13 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
 
+# Scan ports in functional mode carry nothing, and the SDC gives them a nominal 100 ps
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
 # Shift-mode budgets: the functional figures of each edge, held in scan shift too
 [[timing.port]]
 name = "lane*_*"
