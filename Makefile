@@ -15,6 +15,7 @@ FLOW_DIR = $(BUILD)/flow
 include tools/tools.mk
 include mk/flow.mk
 include mk/model.mk
+include mk/sim.mk
 
 .PHONY: all test test-model bench mutants early place signoff clean
 

@@ -1,0 +1,262 @@
+#!/usr/bin/env python3
+# Scan shift simulation
+
+import argparse
+import fcntl
+import os
+import re
+import subprocess
+import sys
+import time
+from collections import defaultdict
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+HARNESS = ROOT / "tests" / "scan" / "scan_shift_tb.sv"
+MACROS = ROOT / "tb" / "macros"
+KIT_SUFFIX = "_ASAP7_75t_"
+KIT_FLAVOUR = "R"
+
+# Replace the storage primitives of the kit's sequential cells
+# Verilator updates these primitives like blocking assignments, so a chain shifts through several flops
+# on one edge. Each use becomes a nonblocking register, listed here by its ports, its kind and its set
+# and reset ports.
+STORAGE = {
+    "altos_dff": ("q v clk d xcr", "edge", None, None),
+    "altos_dff_r": ("q v clk d r xcr", "edge", None, "r"),
+    "altos_dff_s": ("q v clk d s xcr", "edge", "s", None),
+    "altos_dff_sr_0": ("q v clk d s r xcr", "edge", "s", "r"),
+    "altos_dff_sr_1": ("q v clk d s r xcr", "edge", "s", "r"),
+    "altos_latch": ("q v clk d", "level", None, None),
+    "altos_latch_r": ("q v clk d r", "level", None, "r"),
+    "altos_latch_s": ("q v clk d s", "level", "s", None),
+    "altos_latch_sr_0": ("q v clk d s r", "level", "s", "r"),
+    "altos_latch_sr_1": ("q v clk d s r", "level", "s", "r"),
+}
+PRIMITIVE_USE = re.compile(r"^(\s*)(altos_\w+)\s*\(([^;]*)\)\s*;", re.M)
+MODULE = re.compile(r"^module\s+(\S+?)\s*[(;].*?^endmodule\b[^\n]*\n?", re.M | re.S)
+
+
+def log(message):
+    print(f"scan: {message}", flush=True)
+
+
+def fail(message):
+    print(f"scan: FAIL: {message}", flush=True)
+    sys.exit(1)
+
+
+def read_chains(path):
+    """Chain lengths and scan_out parities from the floorplan check's chain listing."""
+    positions = defaultdict(list)
+    inversions = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if len(fields) != 4:
+            fail(f"{path}:{number}: expected 4 fields, found {len(fields)}")
+        chain, position, _, count = fields
+        if position == "scan_out":
+            inversions[int(chain)] = int(count)
+        else:
+            positions[int(chain)].append(int(position))
+    table = {}
+    for chain in sorted(set(positions) | set(inversions)):
+        flops = sorted(positions.get(chain, []))
+        if not flops:
+            fail(f"chain {chain} lists no flops in {path}")
+        if flops != list(range(len(flops))):
+            fail(f"chain {chain} has gaps or repeats in its positions in {path}")
+        if chain not in inversions:
+            fail(f"chain {chain} does not reach its scan_out in {path}")
+        table[chain] = (len(flops), inversions[chain] % 2)
+    return table
+
+
+def scan_width(netlist):
+    match = re.search(r"^\s*input\s*\[(\d+):(\d+)\]\s*scan_in\s*;", netlist, re.M)
+    if not match:
+        fail("the netlist has no scan_in bus")
+    return abs(int(match.group(1)) - int(match.group(2))) + 1
+
+
+def storage_model(kind, ports, index):
+    """Nonblocking replacement for one use of a storage primitive."""
+    names = dict(zip(STORAGE[kind][0].split(), (port.strip() for port in ports.split(","))))
+    _, style, set_port, reset_port = STORAGE[kind]
+    state = f"storage_{index}"
+    set_wins = kind.endswith("_sr_1")
+    conditions = []
+    if set_port and set_wins:
+        conditions.append((names[set_port], "1'b1"))
+    if reset_port:
+        conditions.append((names[reset_port], "1'b0"))
+    if set_port and not set_wins:
+        conditions.append((names[set_port], "1'b1"))
+    updates = "".join(f"if ({signal}) {state} <= {value}; else " for signal, value in conditions)
+    if style == "edge":
+        events = " or ".join([f"posedge {names['clk']}"] + [f"posedge {signal}" for signal, _ in conditions])
+        process = f"always @({events}) {updates}{state} <= {names['d']};"
+    else:
+        process = f"always @* {updates}if ({names['clk']}) {state} <= {names['d']};"
+    return f"reg {state}; {process} assign {names['q']} = {state};"
+
+
+def adapt(text, flavour, defined):
+    """Cell models of one flavour, without the modules defined already and with plain storage."""
+    changed = False
+    if flavour != KIT_FLAVOUR:
+        text = re.sub(rf"{KIT_SUFFIX}{KIT_FLAVOUR}\b", f"{KIT_SUFFIX}{flavour}", text)
+        changed = True
+
+    # Drop the modules that another file defines
+    def keep(match):
+        nonlocal changed
+        name = match.group(1)
+        if name in defined:
+            changed = True
+            return ""
+        defined.add(name)
+        return match.group(0)
+
+    text = MODULE.sub(keep, text)
+
+    # Replace the storage primitives
+    counter = 0
+
+    def replace(match):
+        nonlocal changed, counter
+        indent, kind, ports = match.groups()
+        if kind.endswith("_err"):
+            changed = True
+            return f"{indent}// {kind} dropped"
+        if kind not in STORAGE:
+            fail(f"no replacement for the primitive {kind}")
+        changed = True
+        counter += 1
+        return indent + storage_model(kind, ports, counter)
+
+    text = PRIMITIVE_USE.sub(replace, text)
+    return text, changed
+
+
+def write_if_changed(path, text):
+    if not path.exists() or path.read_text() != text:
+        path.write_text(text)
+
+
+def cell_models(kit, flavours, build):
+    """The macros' models, then the kit's cells flavour by flavour, in place where they need no change."""
+    files = sorted(MACROS.glob("*.v"))
+    defined = set()
+    for path in files:
+        defined.update(re.findall(r"^module\s+(\w+)", path.read_text(), re.M))
+    kit_files = sorted(kit.glob("*.v"), key=lambda path: (not path.name.startswith("asap7sc7p5t_"), path.name))
+    if not kit_files:
+        fail(f"no cell models in {kit}")
+    copies = build / "cells"
+    copies.mkdir(parents=True, exist_ok=True)
+    for flavour in flavours:
+        for path in kit_files:
+            text, changed = adapt(path.read_text(), flavour, defined)
+            if not re.search(r"^module\s", text, re.M):
+                continue
+            if changed:
+                copy = copies / path.name.replace(f"_{KIT_FLAVOUR}VT_", f"_{flavour}VT_").replace(".v", f"_{flavour}.v")
+                write_if_changed(copy, text)
+                files.append(copy)
+            else:
+                files.append(path)
+    return files
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Shift patterns through every scan chain of a stitched netlist.")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--chains", required=True, help="chain listing of the floorplan check")
+    parser.add_argument("--out", default="build/sims/scan", help="folder for the chain table and the log")
+    parser.add_argument("--build", default="build/sims/scan/model", help="folder for the model and its copies")
+    parser.add_argument("--kit", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                      "platforms/asap7/verilog/stdcell"))
+    parser.add_argument("--verilator", default="verilator")
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--random-bits", type=int, default=2048)
+    args = parser.parse_args()
+    start = time.monotonic()
+
+    # Read the inputs
+    for path in (args.netlist, args.chains):
+        if not Path(path).is_file():
+            fail(f"{path} is missing")
+    log(f"reading {args.netlist}")
+    netlist = Path(args.netlist).read_text()
+    chains = scan_width(netlist)
+    log(f"reading {args.chains}")
+    table = read_chains(args.chains)
+    missing = sorted(set(range(chains)) - set(table))
+    extra = sorted(set(table) - set(range(chains)))
+    if missing or extra:
+        fail(f"the netlist has {chains} chains, the chains file misses {missing} and adds {extra}")
+
+    # Write the chain table
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    chain_table = out / "chains.txt"
+    chain_table.write_text("".join(f"{chain} {length} {parity}\n" for chain, (length, parity) in sorted(table.items())))
+    log(f"wrote {chain_table}: {len(table)} chains of {sum(length for length, _ in table.values())} flops")
+
+    # Build the netlist with the cell models
+    build = Path(args.build)
+    build.mkdir(parents=True, exist_ok=True)
+    flavours = sorted(set(re.findall(rf"^\s*\w+?{KIT_SUFFIX}([A-Z]+)\s", netlist, re.M)))
+    log(f"cell flavours {' '.join(flavours)}, models from {args.kit}")
+    with open(build / "lock", "w") as lock:
+        fcntl.flock(lock, fcntl.LOCK_EX)
+        models = cell_models(Path(args.kit), flavours, build)
+        command = [
+            args.verilator, "--binary", "--timing", "-j", str(args.threads),
+            "--x-initial", "unique", "--x-assign", "unique", "--timescale", "1ns/1ps",
+            "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN", "-Wno-MULTIDRIVEN",
+            "--top-module", "scan_shift_tb", f"-GCHAINS={chains}",
+            "-Mdir", str(build / "obj"), "-o", "scan_shift",
+            str(HARNESS), str(Path(args.netlist).resolve()), *map(str, models),
+        ]
+        log(f"building with Verilator in {build / 'obj'}, log in {build / 'verilator.log'}")
+        built = time.monotonic()
+        with open(build / "verilator.log", "w") as output:
+            status = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT).returncode
+        if status != 0:
+            print((build / "verilator.log").read_text()[-4000:])
+            fail(f"the build stopped with exit code {status}")
+        log(f"built in {time.monotonic() - built:.0f} s")
+
+        # Shift the patterns
+        run = time.monotonic()
+        command = [
+            str(build / "obj" / "scan_shift"), f"+chains={chain_table.resolve()}", f"+seed={args.seed}",
+            f"+random_bits={args.random_bits}", "+verilator+rand+reset+2", f"+verilator+seed+{args.seed}",
+        ]
+        lines = []
+        with subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True) as process:
+            for line in process.stdout:
+                print(line, end="", flush=True)
+                lines.append(line)
+        (out / "scan_shift.log").write_text("".join(lines))
+        log(f"simulated in {time.monotonic() - run:.0f} s")
+
+    # Judge every chain
+    results = {}
+    for line in lines:
+        match = re.match(r"scan: chain (\d+): (\d+) flops.*: (PASS|FAIL)$", line.strip())
+        if match:
+            results[int(match.group(1))] = (int(match.group(2)), match.group(3))
+    problems = [chain for chain in table if results.get(chain, (0, "missing"))[1] != "PASS"]
+    if process.returncode != 0 or problems:
+        fail(f"chains {problems} failed or went unreported, simulation exit code {process.returncode}")
+    log(f"every chain of {args.netlist} shifted correctly in {time.monotonic() - start:.0f} s")
+
+
+if __name__ == "__main__":
+    main()
