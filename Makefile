@@ -16,8 +16,9 @@ include tools/tools.mk
 include mk/flow.mk
 include mk/model.mk
 include mk/sim.mk
+include mk/checks.mk
 
-.PHONY: all test test-model bench mutants early place signoff clean
+.PHONY: all test test-model bench mutants early place signoff record clean
 
 # Layout, database and hand-off views
 all: flow-final
@@ -44,9 +45,23 @@ early: $(FLOW_DIR)/detail_place.def
 	@echo "test: early sign-off on the placed design"
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/detail_place.def --out $(BUILD)/signoff/early
 
-# Whole sign-off from a clean build
+# Whole sign-off from a clean build, then the project's own checks; every check runs even after a failure
+OWN_CHECKS := flow-check check-gray check-gray-bad check-tree check-tree-bad check-scan check-scan-bad \
+	check-xstate check-xstate-bad test-model
+
 signoff: flow-final
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(TOP)
+	@mkdir -p $(BUILD)/signoff
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 --out $(BUILD)/signoff/$(TOP) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  echo "signoff: running $$check"; \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# Record the main figures of a whole run in runs/signoff.csv
+record: flow-final
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 --record --out $(BUILD)/signoff/$(TOP)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/signoff $(BUILD)/equiv $(BUILD)/model

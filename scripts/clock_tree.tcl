@@ -1,0 +1,44 @@
+# Clock tree latencies at one corner
+source [file join [file dirname [info script]] check_session.tcl]
+
+set file [open $check_work/clock_tree_$check_corner.tsv w]
+puts $file [join {clock kind pin edge early late} \t]
+
+# List each register's clock pin with its early and late latency
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set edge_times {}
+    foreach edge {rise fall} time [$clock waveform] {
+        dict set edge_times $edge [sta::time_sta_ui $time]
+    }
+    set count 0
+    foreach edge {rise fall} {
+        set edge_time [dict get $edge_times $edge]
+        foreach pin [all_registers -${edge}_clock $name -edge_triggered -clock_pins] {
+            if {[get_property [$pin instance] ref_name] in $layout::flow(macro_cells)} continue
+            set early [expr {[get_property $pin arrival_min_$edge] - $edge_time}]
+            set late [expr {[get_property $pin arrival_max_$edge] - $edge_time}]
+            puts $file [join [list $name register [get_full_name $pin] $edge $early $late] \t]
+            incr count
+        }
+    }
+    check_progress "listed $count register clock pins of $name"
+}
+
+# List every clock pin of the macros, which take the rising edge
+set count 0
+foreach macro $layout::flow(macro_cells) {
+    foreach cell [get_cells -quiet -filter "ref_name == $macro" *] {
+        foreach pin [get_pins -of_objects $cell -filter "is_clock"] {
+            foreach clock [get_property $pin clocks] {
+                set early [get_property $pin arrival_min_rise]
+                set late [get_property $pin arrival_max_rise]
+                puts $file [join [list [get_name $clock] macro [get_full_name $pin] rise $early $late] \t]
+                incr count
+            }
+        }
+    }
+}
+check_progress "listed $count macro clock pins"
+close $file
+puts "$check_tag: $check_label done"
