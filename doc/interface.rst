@@ -169,7 +169,7 @@ There is no combinational path from any input port to any output port.
      - 1
      -
      - south
-     - Makes every reset synchronizer pass its reset port straight through
+     - Makes every reset synchronizer pass its reset port straight to the port gates
    * - ``scan_in``
      - in
      - 21

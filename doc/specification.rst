@@ -768,7 +768,9 @@ give the reset of every other flop, which is synchronous or absent, because no
 ASAP7 scan flop has a reset pin. The plain stages keep the asynchronous
 assertion away from every data pin, so the reset reaches the logic two edges
 after it is asserted and leaves it four edges after it is released. In
-``test_mode`` both outputs pass the port's reset straight through.
+``test_mode`` the asynchronous output passes the port's reset straight
+through. The plain stages are scan flops, so the chains control the
+synchronous reset directly.
 ``s_axis_cK_tready``, ``m_axis_cK_tvalid`` and ``reg_ack`` come from flops
 ANDed with the asynchronous output of their domain's synchronizer, so they fall
 as soon as the reset is asserted and no port accepts a transfer while the logic

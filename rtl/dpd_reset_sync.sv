@@ -30,8 +30,9 @@ module dpd_reset_sync (
     hold_stage2 <= hold_stage1;
   end
 
-  // Pass the port reset straight through in test mode
+  // Pass the port reset straight through in test mode; the plain stages are scan flops,
+  // so the chains already control the synchronous reset
   assign rst_out_n = test_mode ? rst_in_n : release_stage2;
-  assign rst_sync_n = test_mode ? rst_in_n : hold_stage2;
+  assign rst_sync_n = hold_stage2;
 
 endmodule
