@@ -3,10 +3,14 @@ include = "signoff/keflavik_dpd.limits.toml"
 design = "design.json"
 patience = 3
 
+# Build folder, which -D build=FOLDER points elsewhere
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/keflavik_dpd.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$build/synth/keflavik_dpd.v"
+def = "$build/flow/final.def"
+gds = "$build/flow/final.gds"
 
 # Modes
 [[mode]]
@@ -83,3 +87,58 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_rx*.write_gray", "u_lane_rx*.read_gray"]
+reason = "elastic buffer Gray pointers: one bit changes per step, each bit through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_rx*.overflow_toggle"]
+reason = "a lane buffer overflow crosses to the core as a toggle level"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.cfg_request", "u_bridge.core_ack", "u_bridge.core_busy", "u_bridge.core_up"]
+reason = "four-phase handshake levels of the register bridge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.irq"]
+reason = "the interrupt level into cfg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane_rx*.g_entry[*].word"]
+to = ["u_lane_rx*.head_data", "u_lane_rx*.head_marker"]
+reason = "elastic buffer words, read only at entries behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.held_addr", "u_bridge.held_wdata", "u_bridge.held_write"]
+reason = "request words held by the cfg side, sampled after the synchronized request level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.core_rdata"]
+to = ["u_bridge.reg_rdata"]
+reason = "read data held by the core side, sampled after the synchronized acknowledge level"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "cfg_rst_n", "lane_rst_n*"]
+reason = "each reset port clears the first two flops of its synchronizers at once and is released through them"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["g_lane_reset[*].u_lane_reset.hold_stage2"]
+reason = "a lane's synchronized reset, seen by the core through a two-flop synchronizer to flush the lanes"
+
+# Registers that synthesis recodes
+[[retimed]]
+registers = ["u_lms0.partial_row*", "u_lms1.partial_row*"]
+reason = "synthesis recodes the partial-product rows of the LMS engines' multipliers; equivalence with the synthesized netlist proves them"
