@@ -32,8 +32,8 @@ test-model:
 	$(PYTHON) -m pytest -q model
 
 bench:
-	@echo "test: sign-off lock, design and bench"
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+	@echo "test: sign-off lock, design, bench and mutants"
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff/bench
 
 mutants:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only mutants,coverage --out $(BUILD)/signoff/mutants
