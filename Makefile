@@ -17,13 +17,14 @@ include mk/flow.mk
 include mk/model.mk
 include mk/sim.mk
 include mk/checks.mk
+include mk/views.mk
 
 .PHONY: all test test-model bench mutants early place signoff record clean
 
 # Layout, database and hand-off views
-all: flow-final
+all: flow-final views
 
-# Continuous integration: model self-test, bench, placement, equivalence, early sign-off
+# Continuous integration: model self-test, bench, coverage, mutants, placement, equivalence, early sign-off
 test: test-model bench place flow-check equiv early
 	@echo "test: all stages passed"
 
@@ -32,8 +33,8 @@ test-model:
 	$(PYTHON) -m pytest -q model
 
 bench:
-	@echo "test: sign-off lock, design, bench and mutants"
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 6 --out $(BUILD)/signoff/bench
+	@echo "test: sign-off lock, design, bench, coverage and mutants"
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/bench
 
 mutants:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only mutants,coverage --out $(BUILD)/signoff/mutants
@@ -52,7 +53,7 @@ OWN_CHECKS := flow-check check-gray check-gray-bad check-tree check-tree-bad che
 signoff: flow-final
 	@mkdir -p $(BUILD)/signoff
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 --out $(BUILD)/signoff/$(TOP) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 --record --out $(BUILD)/signoff/$(TOP) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  echo "signoff: running $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
