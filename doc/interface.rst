@@ -341,7 +341,7 @@ Alignment and release
 
 After a core reset, a lane reset, a COMMAND lane restart or a loss of
 alignment, the block aligns the lanes. Each lane drops words until a marker
-reaches the head of its 16-word buffer. When all four heads hold markers, all
+reaches its head register, which stands in front of its 16-word buffer. When all four heads hold markers, all
 four are released in the same core cycle (the release). At the release the
 block sets STATUS aligned, latches the core cycle counter into RELEASE_CYCLE,
 takes C = TX_COUNT and sets
@@ -370,7 +370,8 @@ Loss of alignment
 Alignment is lost in any of these cases, which set the STATUS lane_lost bits
 of the lanes named:
 
-* a word meets a full elastic buffer (that lane),
+* a word meets a full elastic buffer (that lane). Behind a marker that waits
+  in the head register, a lane holds 16 more words, and the 17th is lost,
 * while aligning, one lane has held a marker at its head while another lane
   has dropped more than 12 words (every lane without a marker at its head),
 * after the release, the words taken in one cycle do not carry a marker on

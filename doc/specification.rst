@@ -571,7 +571,8 @@ Lanes and deskew
 ================
 
 Each lane receiver writes every valid word, with its marker flag, into a 16 x
-33-bit elastic buffer on its recovered clock. The 5-bit Gray write and read
+33-bit elastic buffer on its recovered clock. The core side reads the buffer
+into a head register, so a lane holds up to 17 words. The 5-bit Gray write and read
 pointers cross bit by bit through ``dpd_sync`` into the other domain. A word
 that meets a full buffer is dropped and sets an overflow level, which crosses
 to the core and means alignment is lost for that lane.
@@ -601,7 +602,8 @@ tolerance would only let longer transmit stalls pass unseen, and a stall
 within the tolerance shifts the pairing until the next release or re-latch.
 
 Sixteen entries cover the six words of skew with margin. While the last lane's
-marker is on its way, the earliest lane holds:
+marker is on its way, the earliest lane holds its marker in the head register
+and, in its entries:
 
 .. list-table::
    :header-rows: 1
@@ -609,8 +611,6 @@ marker is on its way, the earliest lane holds:
 
    * - Contribution
      - Entries
-   * - Marker word at the head
-     - 1
    * - Lane-to-lane skew, six words
      - 6
    * - Write pointer into the core and release (three core cycles, 2.8 ns)
@@ -620,13 +620,14 @@ marker is on its way, the earliest lane holds:
    * - Valid pacing, one word early
      - 1
    * - Total, of 16
-     - 11
+     - 10
 
 Skew beyond six words is not supported. Above 12 words it is reported as a
 loss of alignment, by the drop count or by an overflow of the earliest lane.
 
-The shortest marker period must be longer than the 16 entries plus the skew
-(22 words) and longer than the 12-word wait limit plus the skew (18 words).
+The shortest marker period must be longer than the 17 words that a lane holds
+plus the skew (23 words) and longer than the 12-word wait limit plus the skew
+(18 words).
 MARKER_LOG2 is therefore clamped to 5 to 12 when written, which gives P of 32
 or more. When one lane has missed a marker, because a restart flushed it or its
 source stalled, a lane that holds its marker then overflows or sees the wait
