@@ -10,7 +10,7 @@ def pairing_base(count, marker_phase, period):
     return (count - ((count - marker_phase) % (2 * period))) & MASK32
 
 
-# MARKER_LOG2 clamp: P must exceed the 16-word buffer and the 12-word wait limit, each plus 6 words of skew
+# MARKER_LOG2 clamp: P must exceed the 17 words a lane holds and the 12-word wait limit, each plus 6 words of skew
 MARKER_LOG2_MIN = 5
 MARKER_LOG2_MAX = 12
 
