@@ -227,7 +227,8 @@ module dpd_lms
   logic                            conj2;
   logic [23:0]                     digits_q [3];
   logic signed [16:0]              multiplicand_q [3];
-  logic [PRODUCT_WIDTH-1:0]        partial_row [3][2];
+  logic [PRODUCT_WIDTH-2:0]        partial_row [3][2];
+  logic                            partial_sign [3];
   logic signed [PRODUCT_WIDTH-1:0] product [3];
   logic signed [PRODUCT_WIDTH:0]   product_wide [3];
   logic signed [PRODUCT_WIDTH:0]   result_re;
@@ -404,14 +405,24 @@ module dpd_lms
   end
 
   // Stage 1: partial products and compression
+  // The rows' top bits reach the sum only through their XOR, so only the XOR is stored. Synthesis
+  // otherwise moves one top bit into the other, and the two registers no longer match the RTL.
   for (genvar m = 0; m < 3; m++) begin : g_multiplier
+    logic [PRODUCT_WIDTH-1:0] sum_row;
+    logic [PRODUCT_WIDTH-1:0] carry_row;
+
+    assign {carry_row, sum_row} = booth_reduce(digits_q[m], multiplicand_q[m]);
+
     always_ff @(posedge clk) begin
-      {partial_row[m][1], partial_row[m][0]} <= booth_reduce(digits_q[m], multiplicand_q[m]);
+      partial_row[m][0] <= sum_row[PRODUCT_WIDTH-2:0];
+      partial_row[m][1] <= carry_row[PRODUCT_WIDTH-2:0];
+      partial_sign[m] <= sum_row[PRODUCT_WIDTH-1] ^ carry_row[PRODUCT_WIDTH-1];
     end
 
     // Stage 2: final add
     always_ff @(posedge clk) begin
-      product[m] <= partial_row[m][0] + partial_row[m][1];
+      product[m] <= {partial_sign[m], {(PRODUCT_WIDTH-1){1'b0}}} + PRODUCT_WIDTH'(partial_row[m][0])
+                    + PRODUCT_WIDTH'(partial_row[m][1]);
     end
   end
 

@@ -137,8 +137,3 @@ scheme = "reset"
 modes = ["func"]
 from = ["g_lane_reset[*].u_lane_reset.hold_stage2"]
 reason = "a lane's synchronized reset, seen by the core through a two-flop synchronizer to flush the lanes"
-
-# Registers that synthesis recodes
-[[retimed]]
-registers = ["u_lms0.partial_row*", "u_lms1.partial_row*"]
-reason = "synthesis recodes the partial-product rows of the LMS engines' multipliers; equivalence with the synthesized netlist proves them"
