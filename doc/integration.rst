@@ -106,6 +106,41 @@ limit of 2.5% of 0.7 V (17.5 mV per rail) counts from these pins, so the drop
 in the top's grid above them adds to it, and the chip's budget must be shared
 between the levels.
 
+Views
+=====
+
+``make views`` writes the block's views for the top into ``build/views`` from
+the routed layout:
+
+=============================== ===============================================
+File                            Contents
+=============================== ===============================================
+``keflavik_dpd.gds``            Layout, with the cells and macros merged
+``keflavik_dpd.lef``            Abstract with pins and obstructions, the 20 M7
+                                bands left open
+``keflavik_dpd_ss.lib``,        Timing models at SS, TT and FF
+``_tt.lib``, ``_ff.lib``
+``keflavik_dpd.spef``           Parasitics of the routed block, for every corner
+``keflavik_dpd.v``,             Netlist without and with supply pins
+``keflavik_dpd.pg.v``
+``keflavik_dpd.func.sdc``,      Constraints of the functional and shift modes
+``keflavik_dpd.shift.sdc``
+=============================== ===============================================
+
+Each timing model is written in a session that holds only its own corner's
+libraries, because with several corners loaded the fast model takes the slow
+corner's minimum periods. The models are written from the functional SDC
+without its ``set_driving_cell`` line, so that no input driver's delay is
+counted into their arcs; your top's own drivers then apply. The kit's
+extraction rules hold one process model, so one SPEF serves all corners.
+The models leave out the SDC's ``-to`` and ``-through`` exceptions, so their
+checks can be tighter than the block's own sign-off.
+
+The mode SDCs set port budgets from the mean clock arrival at the block's
+registers, through procedures of the sign-off command's SDC helper
+(``sdc.tcl``), which they source. You need that helper, or procedures of the
+same names, to read them.
+
 Macros
 ======
 
