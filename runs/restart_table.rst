@@ -1,8 +1,9 @@
 Twenty link restarts
 ====================
 
-This is an excerpt of the log of the bench's run ``test=restart`` (commit
-ae14e20, ``signoff run --only lock,design,bench``). Each restart writes COMMAND
+This is an excerpt of the log of the bench's run ``test=restart`` in run 6
+(commit 6ecaf49, the whole sign-off of ``make signoff``). The rows are the same
+as those of commit ae14e20. Each restart writes COMMAND
 lane_restart with a new marker period P and new skews of the four lanes (in
 words, up to six, with six on one lane each time), lanes 0 and 2 at +100 ppm
 and lanes 1 and 3 at -100 ppm (swapped after ten restarts) and a new
