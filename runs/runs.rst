@@ -12,9 +12,26 @@ Run  Commit               Stage reached     WNS (ps)  TNS (ps)  Hold (ps) Overfl
 2    e427f5c, 605e286 SDC detailed place    +23.3     0         n/a       n/a        n/a   99,528 placed 20,315 (design)
 3    e427f5c, 605e286 SDC GDS, sign-off     +22.6     0         +4.6      0          0     106,209       16,800 (cells)
 4    ae14e20              GDS               +27.9     0         +10.3     0          0     95,843 synth  21,152 (design)
+5    f7009e2              whole sign-off    +35.6     0         +9.2      0          0     107,621       16,924 (cells)
+6    6ecaf49              whole sign-off    +18.7     0         +9.9      0          0     108,211       16,936 (cells)
 ==== ==================== ================= ========= ========= ========= ========== ===== ============= ===============
 
-Run 3 gives sign-off's figures (``--only logic,timing,layout,decks,goals``).
+Runs 3, 5 and 6 give sign-off's figures; run 3 was partial
+(``--only logic,timing,layout,decks,goals``), runs 5 and 6 are whole runs of
+``make signoff``. Run 6 ended with SIGNOFF PASS.
 Run 4 gives the flow's own figures, and its crossing check passed in
 sign-off. Records: ``01-first-synthesis.rst``, ``02-first-placement.rst``,
-``03-first-signoff.rst`` and ``04-reset-and-crossings.rst``.
+``03-first-signoff.rst``, ``04-reset-and-crossings.rst``,
+``05-whole-signoff.rst`` and ``06-signoff-pass.rst``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 6ecaf49, the RTL of run 6. The outline is fixed at
+a die of 243.00 x 164.16 um (39,890.9 um2), with a core of 238.68 x 159.84 um
+at a starting utilization of 52.0%. An RTL change from here on needs a reason
+from a report, a review or a failing test.
+
+The layout picture ``keflavik_dpd.png`` is ``build/flow/final.png`` of run 6
+(``make build/flow/final.png``), reduced to 800 pixels and 32 colours with
+ImageMagick's ``convert``.
