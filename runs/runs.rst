@@ -14,15 +14,17 @@ Run  Commit               Stage reached     WNS (ps)  TNS (ps)  Hold (ps) Overfl
 4    ae14e20              GDS               +27.9     0         +10.3     0          0     95,843 synth  21,152 (design)
 5    f7009e2              whole sign-off    +35.6     0         +9.2      0          0     107,621       16,924 (cells)
 6    6ecaf49              whole sign-off    +18.7     0         +9.9      0          0     108,211       16,936 (cells)
+7    85a92f3              whole sign-off    +18.7     0         +9.9      0          0     108,211       16,936 (cells)
 ==== ==================== ================= ========= ========= ========= ========== ===== ============= ===============
 
-Runs 3, 5 and 6 give sign-off's figures; run 3 was partial
+Runs 3, 5, 6 and 7 give sign-off's figures; run 3 was partial
 (``--only logic,timing,layout,decks,goals``), runs 5 and 6 are whole runs of
-``make signoff``. Run 6 ended with SIGNOFF PASS.
+``make signoff``, and run 7 the whole ``signoff run`` after a bench change.
+Runs 6 and 7 ended with SIGNOFF PASS.
 Run 4 gives the flow's own figures, and its crossing check passed in
 sign-off. Records: ``01-first-synthesis.rst``, ``02-first-placement.rst``,
 ``03-first-signoff.rst``, ``04-reset-and-crossings.rst``,
-``05-whole-signoff.rst`` and ``06-signoff-pass.rst``.
+``05-whole-signoff.rst``, ``06-signoff-pass.rst`` and ``07-review-draws.rst``.
 
 RTL freeze
 ----------

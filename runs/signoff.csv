@@ -11,7 +11,7 @@ keflavik_dpd,exceptions,20
 keflavik_dpd,hold_slack_ns,0.009863
 keflavik_dpd,max_delays_ns,23.6098
 keflavik_dpd,period_ns,0.94118
-keflavik_dpd,power_mw,108.545
+keflavik_dpd,power_mw,108.546
 keflavik_dpd,setup_slack_ns,0.018693
 keflavik_dpd,synth_cells,95283
 keflavik_dpd,timed_endpoints,83388
