@@ -322,9 +322,17 @@ while TX_COUNT is at least M and below M + 2P.
 Lane start after a reset
 ------------------------
 
-Lane K writes no word into its buffer while ``lane_rst_nK`` or
-``core_rst_n`` is low, and both resets are released through synchronizers on
-``lane_clkK`` (two flops with asynchronous reset, then two plain flops). The
+Both resets reach lane K through synchronizers on ``lane_clkK`` (two flops
+with asynchronous reset, then two plain flops). The write side stops at the
+third rising edge of ``lane_clkK`` after ``lane_rst_nK`` or ``core_rst_n``
+falls, so words sampled at the first two edges can still enter the buffer. None
+of them is used: the core takes the lane reset from the first, asynchronously
+cleared synchronizer stage and sees it within three ``core_clk`` cycles of the
+fall, before such a word can reach the deskew, and from then on it empties all
+four lane buffers (section Loss of alignment); a core reset clears both
+pointers. The one exception is a word sampled at an edge that comes less than
+one ``core_clk`` cycle after the fall, which, like a fall within the setup
+window of an edge, may count as sampled before it. The
 first word taken is the first valid word sampled at or after the fifth rising
 edge of ``lane_clkK`` after the later of the two resets rises. Words before it
 are ignored. A rise within the synchronizer's setup window of an edge may or
@@ -896,12 +904,22 @@ Register port reset alone
   rises.
 
 Core reset with a register access in flight
-  The access completes at the port with ``reg_ack`` high and ``reg_rdata`` 0 as
-  soon as the port sees the core in reset, and it is not issued again. Whether a
-  write in flight took effect before the reset is not defined, since the reset
-  restores every register anyway. A request raised while the core is in reset
-  waits without an acknowledge until the core leaves reset. After its reset the
-  core accepts a request only after it has first seen ``reg_req`` low.
+  An access that the core had taken when it went down completes at the port
+  with ``reg_ack`` high and ``reg_rdata`` 0 as soon as the port sees the core in
+  reset, and it is not issued again. Whether such a write took effect before the
+  reset is not defined, since the reset restores every register anyway. A
+  request that the core had not taken, including one raised while the core is
+  in reset or in the cycles before the port sees the reset, waits without an
+  acknowledge: the port withdraws it and forwards it again once the core is up,
+  and the core then performs it once, after its reset. The port learns that the
+  core took an access through a synchronizer, so an access taken less than
+  about two ``cfg_clk`` cycles before the reset can also end this way: it is
+  then performed again after the reset, which has undone the first attempt.
+  After its reset the core stays down for 64 ``core_clk`` cycles and then comes
+  up once it has seen the forwarded request level low. A down level that long
+  is seen by the port at any ``cfg_clk`` period up to 14 ns, so the port never
+  takes a reset that ended before a request was forwarded for one that
+  interrupts it.
 
 Meeting requests
 ================
@@ -939,7 +957,14 @@ resource.
    * - Lane restart, lane reset or loss of alignment during a capture
      - The capture stays armed and starts again at entry 0 with the first pair
        after the next release. capture_done is set only for 128 consecutive
-       pairs of one alignment.
+       pairs of one alignment. A pair released before the restart, reset or
+       loss and written in its cycle still counts for the old alignment, so a
+       capture whose 128th pair is written in that cycle completes.
+   * - COMMAND lane_restart, a lane reset seen by the core, or a lost
+       alignment in the cycle in which all four heads first hold markers
+     - The release is cancelled: no pair is taken, STATUS aligned stays low,
+       and S_BASE and RELEASE_CYCLE keep their values. The lanes are emptied
+       and alignment starts again.
    * - Swap request (host or automatic) during a swap of the same band
      - The request is kept and starts one more swap as soon as the running
        swap has completed. Requests that arrive while one is kept are merged

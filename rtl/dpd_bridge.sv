@@ -47,12 +47,14 @@ module dpd_bridge
   logic        core_ack_seen;
   logic        core_busy_seen;
   logic        core_up_seen;
+  logic        core_took;
 
   core_state_t core_state;
   logic        core_ack;
   logic        core_busy;
   logic        core_up;
   logic        request_seen;
+  logic [5:0]  up_delay;
   logic [31:0] core_rdata;
 
   // cfg side
@@ -86,25 +88,33 @@ module dpd_bridge
     .q     (reg_irq)
   );
 
-  // Forward a request only once the core is up and has closed the previous one
+  // Forward a request only once the core is up and has closed the previous one.
+  // If the core goes down before it has taken the request, withdraw it and forward it again
+  // once the core is up; only an access that the core had taken ends in the abort.
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
       cfg_state <= CFG_IDLE;
       cfg_request <= 1'b0;
+      core_took <= 1'b0;
       reg_ack <= 1'b0;
     end else begin
       case (cfg_state)
         CFG_IDLE: begin
+          core_took <= 1'b0;
           if (reg_req && core_up_seen && !core_busy_seen && !core_ack_seen) begin
             cfg_request <= 1'b1;
             cfg_state <= CFG_WAIT;
           end
         end
         CFG_WAIT: begin
-          if (core_ack_seen || !core_up_seen) begin
+          core_took <= core_took || core_busy_seen;
+          if (core_ack_seen || (!core_up_seen && (core_took || core_busy_seen))) begin
             cfg_request <= 1'b0;
             reg_ack <= 1'b1;
             cfg_state <= CFG_DONE;
+          end else if (!core_up_seen) begin
+            cfg_request <= 1'b0;
+            cfg_state <= CFG_IDLE;
           end
         end
         CFG_DONE: begin
@@ -127,10 +137,10 @@ module dpd_bridge
     end
   end
 
-  // Answer, zero when the core went down with the access in flight
+  // Answer, zero when the core went down with the access taken
   always_ff @(posedge cfg_clk) begin
     if (cfg_state == CFG_WAIT) begin
-      reg_rdata <= core_up_seen ? core_rdata : '0;
+      reg_rdata <= core_ack_seen ? core_rdata : '0;
     end
   end
 
@@ -145,10 +155,13 @@ module dpd_bridge
     .q     (request_seen)
   );
 
-  // After a reset, accept a request only after the request level was seen low
+  // After a reset, stay down for 64 cycles, then come up once the request level is seen low.
+  // The cfg side sees every down level that long, so a low that it sees while a request waits
+  // means the core went down after the request was forwarded.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       core_state <= CORE_WAIT_LOW;
+      up_delay <= '0;
       core_ack <= 1'b0;
       core_busy <= 1'b0;
       core_up <= 1'b0;
@@ -157,7 +170,9 @@ module dpd_bridge
       access <= 1'b0;
       case (core_state)
         CORE_WAIT_LOW: begin
-          if (!request_seen) begin
+          if (up_delay != '1) begin
+            up_delay <= up_delay + 1'b1;
+          end else if (!request_seen) begin
             core_up <= 1'b1;
             core_state <= CORE_IDLE;
           end

@@ -7,6 +7,7 @@ module dpd_capture
 
   // Released pairs of the band
   input  logic        arm,
+  input  logic        restart,
   input  logic        pair_valid,
   input  logic [31:0] pair_lo,
   input  logic [31:0] pair_hi,
@@ -47,10 +48,16 @@ module dpd_capture
       if (arm) begin
         capturing <= 1'b1;
         pair_index <= '0;
-      end else if (write_lo) begin
-        pair_index <= pair_index + 1'b1;
-        if (pair_index == 7'h7F) begin
-          capturing <= 1'b0;
+      end else begin
+        if (write_lo) begin
+          pair_index <= pair_index + 1'b1;
+          if (pair_index == 7'h7F) begin
+            capturing <= 1'b0;
+          end
+        end
+        // A new alignment starts the capture again at entry 0; a pair released before it still counts
+        if (restart) begin
+          pair_index <= '0;
         end
       end
     end

@@ -31,6 +31,7 @@ module dpd_deskew
   output logic [1:0]  res_overflow,
   output logic [31:0] s_base,
   output logic [31:0] release_cycle,
+  output logic        realign,
 
   // Residual pairs per band
   output logic [1:0]  pair_valid,
@@ -66,6 +67,7 @@ module dpd_deskew
   logic        marker_waiting;
   logic        all_markers;
   logic        release_now;
+  logic        release_taken;
   logic        run_pop;
   logic        popped_last;
   logic        marker_expected;
@@ -149,6 +151,10 @@ module dpd_deskew
 
   assign lost = |lost_lanes;
   assign clear = lost || restart || drain;
+  assign realign = clear;
+
+  // A restart, lane reset or loss in the cycle of the markers cancels the release
+  assign release_taken = release_now && !clear;
 
   // Pop requests
   always_comb begin
@@ -220,7 +226,7 @@ module dpd_deskew
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       release_cycle <= '0;
-    end else if (release_now) begin
+    end else if (release_taken) begin
       release_cycle <= cycle_count;
     end
   end

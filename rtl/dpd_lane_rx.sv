@@ -5,6 +5,7 @@ module dpd_lane_rx
   // Lane side
   input  logic        lane_clk,
   input  logic        lane_rst_n,
+  input  logic        lane_early_n,
   input  logic        lane_core_rst_n,
   input  logic [31:0] lane_data,
   input  logic        lane_valid,
@@ -106,7 +107,9 @@ module dpd_lane_rx
 
   // Core side
 
-  // Bring the write pointer, the lane reset and the overflow level over
+  // Bring the write pointer, the lane reset and the overflow level over.
+  // The reset comes from its asynchronously cleared stage, so the core sees it before any word
+  // written at the two edges that the write side takes to stop.
   for (genvar i = 0; i < PW; i++) begin : g_write_gray_sync
     dpd_sync u_sync (
       .clk   (core_clk),
@@ -119,7 +122,7 @@ module dpd_lane_rx
   dpd_sync u_lane_up_sync (
     .clk   (core_clk),
     .rst_n (core_rst_n),
-    .d     (lane_rst_n),
+    .d     (lane_early_n),
     .q     (lane_up)
   );
 

@@ -4,6 +4,7 @@ module dpd_reset_sync (
   input  logic rst_in_n,
   input  logic test_mode,
   output logic rst_out_n,
+  output logic rst_early_n,
   output logic rst_sync_n
 );
 
@@ -33,6 +34,10 @@ module dpd_reset_sync (
   // Pass the port reset straight through in test mode; the plain stages are scan flops,
   // so the chains already control the synchronous reset
   assign rst_out_n = test_mode ? rst_in_n : release_stage2;
+
+  // The asynchronously cleared stage, for a synchronizer in another domain that must see the
+  // assertion before the data written behind it
+  assign rst_early_n = release_stage2;
   assign rst_sync_n = hold_stage2;
 
 endmodule

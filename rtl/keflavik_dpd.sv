@@ -82,6 +82,7 @@ module keflavik_dpd
   logic       cfg_reset_n;
   logic       cfg_gate_n;
   logic [3:0] lane_reset_n;
+  logic [3:0] lane_early_n;
   logic [3:0] lane_core_reset_n;
   logic [3:0] lane_clk;
   logic [3:0] lane_rst_in_n;
@@ -96,6 +97,7 @@ module keflavik_dpd
     .rst_in_n   (core_rst_n),
     .test_mode  (test_mode),
     .rst_out_n  (core_gate_n),
+    .rst_early_n(),
     .rst_sync_n (core_reset_n)
   );
 
@@ -104,6 +106,7 @@ module keflavik_dpd
     .rst_in_n   (cfg_rst_n),
     .test_mode  (test_mode),
     .rst_out_n  (cfg_gate_n),
+    .rst_early_n(),
     .rst_sync_n (cfg_reset_n)
   );
 
@@ -114,6 +117,7 @@ module keflavik_dpd
       .rst_in_n   (lane_rst_in_n[k]),
       .test_mode  (test_mode),
       .rst_out_n  (),
+      .rst_early_n(lane_early_n[k]),
       .rst_sync_n (lane_reset_n[k])
     );
 
@@ -122,6 +126,7 @@ module keflavik_dpd
       .rst_in_n   (core_rst_n),
       .test_mode  (test_mode),
       .rst_out_n  (),
+      .rst_early_n(),
       .rst_sync_n (lane_core_reset_n[k])
     );
   end
@@ -184,6 +189,7 @@ module keflavik_dpd
   logic [1:0]  res_overflow;
   logic [31:0] s_base;
   logic [31:0] release_cycle;
+  logic        realign;
   logic [1:0]  pair_valid;
   logic [31:0] pair_lo [2];
   logic [31:0] pair_hi [2];
@@ -241,6 +247,7 @@ module keflavik_dpd
   dpd_lane_rx u_lane_rx0 (
     .lane_clk        (lane_clk0),
     .lane_rst_n      (lane_reset_n[0]),
+    .lane_early_n    (lane_early_n[0]),
     .lane_core_rst_n (lane_core_reset_n[0]),
     .lane_data       (lane_data[0]),
     .lane_valid      (lane_valid[0]),
@@ -262,6 +269,7 @@ module keflavik_dpd
   dpd_lane_rx u_lane_rx1 (
     .lane_clk        (lane_clk1),
     .lane_rst_n      (lane_reset_n[1]),
+    .lane_early_n    (lane_early_n[1]),
     .lane_core_rst_n (lane_core_reset_n[1]),
     .lane_data       (lane_data[1]),
     .lane_valid      (lane_valid[1]),
@@ -283,6 +291,7 @@ module keflavik_dpd
   dpd_lane_rx u_lane_rx2 (
     .lane_clk        (lane_clk2),
     .lane_rst_n      (lane_reset_n[2]),
+    .lane_early_n    (lane_early_n[2]),
     .lane_core_rst_n (lane_core_reset_n[2]),
     .lane_data       (lane_data[2]),
     .lane_valid      (lane_valid[2]),
@@ -304,6 +313,7 @@ module keflavik_dpd
   dpd_lane_rx u_lane_rx3 (
     .lane_clk        (lane_clk3),
     .lane_rst_n      (lane_reset_n[3]),
+    .lane_early_n    (lane_early_n[3]),
     .lane_core_rst_n (lane_core_reset_n[3]),
     .lane_data       (lane_data[3]),
     .lane_valid      (lane_valid[3]),
@@ -346,6 +356,7 @@ module keflavik_dpd
     .res_overflow  (res_overflow),
     .s_base        (s_base),
     .release_cycle (release_cycle),
+    .realign       (realign),
     .pair_valid    (pair_valid),
     .pair_lo       (pair_lo),
     .pair_hi       (pair_hi),
@@ -361,6 +372,7 @@ module keflavik_dpd
     .clk        (core_clk),
     .rst_n      (core_reset_n),
     .arm        (capture_arm[0]),
+    .restart    (realign),
     .pair_valid (capture_valid),
     .pair_lo    (capture_data[0]),
     .pair_hi    (capture_data[1]),
@@ -375,6 +387,7 @@ module keflavik_dpd
     .clk        (core_clk),
     .rst_n      (core_reset_n),
     .arm        (capture_arm[1]),
+    .restart    (realign),
     .pair_valid (capture_valid),
     .pair_lo    (capture_data[2]),
     .pair_hi    (capture_data[3]),
