@@ -135,5 +135,5 @@ reason = "each reset port clears the first two flops of its synchronizers at onc
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["g_lane_reset[*].u_lane_reset.hold_stage2"]
-reason = "a lane's synchronized reset, seen by the core through a two-flop synchronizer to flush the lanes"
+from = ["g_lane_reset[*].u_lane_reset.release_stage2"]
+reason = "a lane's reset, taken from its asynchronously cleared stage and seen by the core through a two-flop synchronizer to flush the lanes"
