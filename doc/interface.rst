@@ -961,10 +961,13 @@ resource.
        loss and written in its cycle still counts for the old alignment, so a
        capture whose 128th pair is written in that cycle completes.
    * - COMMAND lane_restart, a lane reset seen by the core, or a lost
-       alignment in the cycle in which all four heads first hold markers
-     - The release is cancelled: no pair is taken, STATUS aligned stays low,
-       and S_BASE and RELEASE_CYCLE keep their values. The lanes are emptied
-       and alignment starts again.
+       alignment in the cycle in which all four heads first hold markers, or
+       in the cycle after it
+     - The release is cancelled: no pair is taken, S_BASE and RELEASE_CYCLE
+       keep their values, and STATUS aligned stays low (in the second case it
+       is high for that one cycle). The lanes are emptied and alignment starts
+       again. S_BASE and RELEASE_CYCLE are set together two cycles after the
+       release, with the release's cycle count.
    * - Swap request (host or automatic) during a swap of the same band
      - The request is kept and starts one more swap as soon as the running
        swap has completed. Requests that arrive while one is kept are merged

@@ -67,7 +67,6 @@ module dpd_deskew
   logic        marker_waiting;
   logic        all_markers;
   logic        release_now;
-  logic        release_taken;
   logic        run_pop;
   logic        popped_last;
   logic        marker_expected;
@@ -153,9 +152,6 @@ module dpd_deskew
   assign clear = lost || restart || drain;
   assign realign = clear;
 
-  // A restart, lane reset or loss in the cycle of the markers cancels the release
-  assign release_taken = release_now && !clear;
-
   // Pop requests
   always_comb begin
     pop = 4'b0;
@@ -223,11 +219,13 @@ module dpd_deskew
     end
   end
 
+  // Latch the release's cycle with S_BASE, two cycles on, so that a restart, lane reset or loss that
+  // clears the release pair in those cycles leaves both
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       release_cycle <= '0;
-    end else if (release_taken) begin
-      release_cycle <= cycle_count;
+    end else if (stage2_valid && stage2_release) begin
+      release_cycle <= cycle_count - 32'd2;
     end
   end
 
