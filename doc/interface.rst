@@ -955,8 +955,8 @@ resource.
    * - COMMAND capture_arm j during a capture of band j
      - The capture starts again at entry 0 with the next released pair.
    * - Lane restart, lane reset or loss of alignment during a capture
-     - The capture stays armed and starts again at entry 0 with the first pair
-       after the next release. capture_done is set only for 128 consecutive
+     - The capture stays armed and starts again at entry 0 with pair 0 (the
+       markers) of the next release. capture_done is set only for 128 consecutive
        pairs of one alignment. A pair released before the restart, reset or
        loss and written in its cycle still counts for the old alignment, so a
        capture whose 128th pair is written in that cycle completes.
