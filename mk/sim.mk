@@ -19,7 +19,11 @@ XCHECK_FILES = $(RTL_FILES) $(sort $(wildcard tb/macros/*.v)) tests/xcheck/xchec
 XCHECK_SEED ?= 1
 XCHECK_SKIP ?= cfg_rst_n
 
-.PHONY: check-scan check-scan-bad check-xstate check-xstate-bad
+.PHONY: check-scan check-scan-bad check-xstate check-xstate-bad check-collision check-collision-bad
+
+# Coefficient bank model on its own: accesses that never meet, then a read and write of one word
+COLLISION_DIR ?= $(SIM_DIR)/collision
+COLLISION_FILES = tb/macros/fakeregfile_128x64.v tests/macros/regfile_collision_tb.sv
 
 check-scan: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	@echo "scan: shifting through the chains of $(SCAN_NETLIST)"
@@ -64,3 +68,26 @@ check-xstate-bad:
 	  if ! grep -q '^xcheck: FAIL$$' xcheck.log || ! grep -qE '^xcheck: [a-z_0-9]+ is [xz]' xcheck.log; then \
 	    echo "xcheck: the run without $(XCHECK_SKIP) stopped without reporting an unknown output"; exit 1; fi
 	@echo "xcheck: the run without $(XCHECK_SKIP) failed as expected"
+
+check-collision:
+	@mkdir -p $(COLLISION_DIR)
+	@printf '%s\n' $(abspath $(COLLISION_FILES)) > $(COLLISION_DIR)/files.f
+	@echo "collision: accesses of the bank model that never meet, log in $(COLLISION_DIR)/good.log"
+	@cd $(COLLISION_DIR) && $(call simulate,files.f,regfile_collision_tb,1) > good.log 2>&1; status=$$?; \
+	  cat good.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^collision: PASS$$' good.log || grep -q 'read and write of address' good.log; then \
+	    echo "collision: the accesses that never meet failed with exit code $$status"; exit 1; fi
+
+# The model must fail the run on a read and a write of one word at the same edge.
+check-collision-bad:
+	@mkdir -p $(COLLISION_DIR)
+	@printf '%s\n' $(abspath $(COLLISION_FILES)) > $(COLLISION_DIR)/files.f
+	@echo "collision: reading and writing one word of the bank model at the same edge"
+	@cd $(COLLISION_DIR) && $(call simulate,files.f,regfile_collision_tb,1) +collide=1 > bad.log 2>&1; status=$$?; \
+	  cat bad.log; \
+	  if [ $$status -eq 0 ]; then echo "collision: the colliding access passed"; exit 1; fi; \
+	  if ! grep -qE 'read and write of address 5 at the same edge, [0-9]+' bad.log; then \
+	    echo "collision: the run failed without naming the address and time"; exit 1; fi; \
+	  if ! grep -q '^collision: the colliding read returned an unknown word$$' bad.log; then \
+	    echo "collision: the colliding read was not unknown"; exit 1; fi
+	@echo "collision: the colliding access failed as expected"
