@@ -114,7 +114,8 @@
       "+test=fullscale",
       "+test=skew",
       "+test=closedloop",
-      "+test=realign"
+      "+test=realign",
+      "+test=settings"
     ]
   },
   "spec": "doc/specification.rst",
