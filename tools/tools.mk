@@ -52,41 +52,80 @@ simulate = $(SIM_RUN) -f $(1) --top $(2) --seed $(3)
 # real build folder with its inputs one folder below. Scan outputs are compared nowhere, and scan_en is held
 # low, because the chains exist only in the netlist.
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_FINAL_NETLIST ?= $(EQUIV_NETLIST)
 EQUIV_STAGES ?= $(SYNTH_DIR)/stages
 EQUIV_DIR ?= $(abspath $(shell readlink -f $(BUILD)))/equiv
+EQUIV_FINAL_DIR ?= $(EQUIV_DIR)-final
+EQUIV_BAD_DIR ?= $(EQUIV_DIR)-bad
 EQUIV_CLOCKS ?= core_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3 cfg_clk
 EQUIV_WALL_S ?= 3600
 comma := ,
 empty :=
 space := $(empty) $(empty)
 
+# Fill, decap and tap cells have supply pins only, and the kit's Liberty has no entry for them.
+# Naming them lets the checker drop exactly these, while a cell of any other undefined type is refused.
+KIT_LEF_DIR ?= $(FLOW_HOME)/platforms/asap7/lef
+KIT_CELL_LEFS ?= $(wildcard $(KIT_LEF_DIR)/asap7sc7p5t_28_*_1x_*.lef)
+EQUIV_PHYSICAL_CELLS ?= $(sort $(shell awk '/^MACRO /{name=$$2} /CLASS CORE (SPACER|WELLTAP)/{print name}' $(KIT_CELL_LEFS)))
+quoted = $(subst $(space),$(comma)$(space),$(foreach word,$(1),'$(word)'))
+
+# $(call equiv_job,NETLIST,FOLDER) writes the reference, the netlist without scan_out and the job file
+define equiv_job
+rm -rf $(2)
+mkdir -p $(2)/in
+@echo "equiv: writing the reference of $(TOP)"
+$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out --threads $(THREADS) \
+    --findings $(2)/in/findings.txt -o $(2)/in/ref.v $(RTL_FILES)
+@echo "equiv: copying $(1) without scan_out"
+perl -0pe 's/(module\s+$(TOP)\s*\([^;]*?),\s*scan_out\b/$$1/; s/\boutput\s*(\[\d+:\d+\])?\s*scan_out\s*;/wire $$1 scan_out;/' \
+    $(1) > $(2)/in/net.v
+cp -r $(EQUIV_STAGES) $(2)/in/stages
+printf '%s\n' \
+    "input_paths:" \
+    "  - ['in/ref.v', 'in/ref.v.boxes']" \
+    "  - ['in/net.v', 'in/ref.v.boxes']" \
+    "verilog_design1_top: '$(TOP)'" \
+    "verilog_design2_top: '$(TOP)'" \
+    "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(abspath $(SLOW_LIBS))))]" \
+    "mode: replace" \
+    "golden_x: free" \
+    "coarse_cells: true" \
+    "clock: [$(subst $(space),$(comma)$(space),$(strip $(EQUIV_CLOCKS)))]" \
+    "control_rule: off" \
+    "constants: {scan_en: 0}" \
+    "ignored_cells: [$(call quoted,$(EQUIV_PHYSICAL_CELLS))]" \
+    "hints: ['in/stages']" \
+    "report_json: 'report.json'" \
+    "log_file: 'eqcheck.log'" \
+    "threads: $(THREADS)" \
+    "budget_wall_s: $(EQUIV_WALL_S)" > $(2)/job.yaml
+endef
+
+.PHONY: equiv-final equiv-final-bad
+
 equiv: $(EQUIV_NETLIST)
-	rm -rf $(EQUIV_DIR)
-	mkdir -p $(EQUIV_DIR)/in
-	@echo "equiv: writing the reference of $(TOP)"
-	$(SYNTH) ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out --threads $(THREADS) \
-	    --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES)
-	@echo "equiv: copying $(EQUIV_NETLIST) without scan_out"
-	perl -0pe 's/(module\s+$(TOP)\s*\([^;]*?),\s*scan_out\b/$$1/; s/\boutput\s*(\[\d+:\d+\])?\s*scan_out\s*;/wire $$1 scan_out;/' \
-	    $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v
-	cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages
-	printf '%s\n' \
-	    "input_paths:" \
-	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
-	    "  - ['in/net.v', 'in/ref.v.boxes']" \
-	    "verilog_design1_top: '$(TOP)'" \
-	    "verilog_design2_top: '$(TOP)'" \
-	    "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(abspath $(SLOW_LIBS))))]" \
-	    "mode: replace" \
-	    "golden_x: free" \
-	    "coarse_cells: true" \
-	    "clock: [$(subst $(space),$(comma)$(space),$(strip $(EQUIV_CLOCKS)))]" \
-	    "control_rule: off" \
-	    "constants: {scan_en: 0}" \
-	    "hints: ['in/stages']" \
-	    "report_json: 'report.json'" \
-	    "log_file: 'eqcheck.log'" \
-	    "threads: $(THREADS)" \
-	    "budget_wall_s: $(EQUIV_WALL_S)" > $(EQUIV_DIR)/job.yaml
+	$(call equiv_job,$(EQUIV_NETLIST),$(EQUIV_DIR))
 	@echo "equiv: proving $(EQUIV_NETLIST) against the RTL"
 	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml
+
+# The routed netlist, as the views ship it, with tree, hold and repair buffers and fill
+equiv-final: $(EQUIV_FINAL_NETLIST)
+	$(call equiv_job,$(EQUIV_FINAL_NETLIST),$(EQUIV_FINAL_DIR))
+	@echo "equiv: proving $(EQUIV_FINAL_NETLIST) against the RTL"
+	@start=$$(date +%s); cd $(EQUIV_FINAL_DIR) && $(EQUIV) --config job.yaml; \
+	status=$$?; echo "equiv: ended with status $$status after $$(( $$(date +%s) - start )) s"; exit $$status
+
+# The same proof must fail once the first BUFx2 that drives a D pin is turned into an inverter.
+equiv-final-bad: $(EQUIV_FINAL_NETLIST)
+	@mkdir -p $(dir $(EQUIV_BAD_DIR))
+	@echo "equiv: inverting one buffer before a register in a copy of $(EQUIV_FINAL_NETLIST)"
+	perl -0pe 'my %data = map { $$_ => 1 } /\.D\(([^)\s]+)\)/g; my $$done = 0; \
+	    s{\n BUFx2(_ASAP7_75t_\w+ (\S+) \(\.A\([^)]+\),\s+\.Y\(([^)]+)\)\);)}{!$$done && $$data{$$3} && ++$$done ? do { $$name = $$2; "\n INVx2$$1" } : $$&}ge; \
+	    die "no buffer before a register\n" unless $$done; print STDERR "equiv: inverted $$name\n"' \
+	    $(EQUIV_FINAL_NETLIST) > $(EQUIV_BAD_DIR).v
+	$(call equiv_job,$(EQUIV_BAD_DIR).v,$(EQUIV_BAD_DIR))
+	@cd $(EQUIV_BAD_DIR) && $(EQUIV) --config job.yaml; \
+	status=$$?; \
+	if [ $$status -ne 1 ]; then echo "equiv: the altered netlist ended with status $$status, not 1"; exit 1; fi
+	@echo "equiv: the altered netlist failed as expected"
