@@ -8,8 +8,10 @@ PYTHON ?= python3
 
 .DEFAULT_GOAL := all
 
-# Netlist that equivalence proves: the last of the placement flow
+# Netlists that equivalence proves: the placed one in continuous integration, which stops at
+# placement, and the routed one that the views ship in sign-off
 EQUIV_NETLIST = $(FLOW_DIR)/detail_place.v
+EQUIV_FINAL_NETLIST = $(FLOW_DIR)/$(TOP).v
 FLOW_DIR = $(BUILD)/flow
 
 include tools/tools.mk
@@ -48,7 +50,7 @@ early: $(FLOW_DIR)/detail_place.def
 
 # Whole sign-off from a clean build, then the project's own checks; every check runs even after a failure
 OWN_CHECKS := flow-check check-gray check-gray-bad check-tree check-tree-bad check-scan check-scan-bad \
-	check-xstate check-xstate-bad test-model
+	check-xstate check-xstate-bad equiv-final equiv-final-bad test-model
 
 signoff: flow-final
 	@mkdir -p $(BUILD)/signoff
