@@ -100,11 +100,80 @@ from the block's west edge, and the block has no shape in them. The block's
 LEF gives their positions. You can route vertical M7 wires through every band
 across the block.
 
-The block's supply pins are its VDD and VSS straps on M7 between the bands.
-Connect them from the top's M8 grid at every strap. The block's static IR drop
-limit of 2.5% of 0.7 V (17.5 mV per rail) counts from these pins, so the drop
-in the top's grid above them adds to it, and the chip's budget must be shared
-between the levels.
+The block's supply pins are its VDD and VSS straps on M7 between the bands,
+which you feed from the top's M8 grid (section Power connection).
+
+Power connection
+================
+
+The block's supply pins are M7 straps 0.544 um wide, one VDD and one VSS strap
+in each free span between the bands. Coordinates are counted from the block's
+south-west corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 48 32
+
+   * - Net
+     - Straps
+     - Centre lines, x (um)
+     - Extent, y (um)
+   * - VDD
+     - 19
+     - 10.240 + 12.288·k, k = 0 to 18
+     - 2.151 to 162.117
+   * - VSS
+     - 20
+     - 6.144 + 12.288·k, k = 0 to 19
+     - 2.151 to 162.009
+
+Feed every strap from the top's M8 grid, with a via array at each crossing of
+an M8 strap with an M7 strap of the same net. The block's drop limit of 2.5%
+of the supply, 15.75 mV per rail at SS, counts from these crossings, so the
+drop in the top's grid above them adds to it. Sign-off's analysis of the block
+assumes the M8 grid below, and holds each crossing at the supply over a square
+of the M7 strap's width (76 crossings on VDD and 80 on VSS).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Item
+     - Assumed
+   * - Straps
+     - horizontal, in pairs of one VDD and one VSS strap
+   * - Width
+     - 1.0 um each, 1.0 um apart, centres 2.0 um apart
+   * - Pitch of the pairs
+     - 40 um
+   * - VDD centre lines
+     - y = 21.08, 61.08, 101.08 and 141.08 um
+   * - VSS centre lines
+     - y = 23.08, 63.08, 103.08 and 143.08 um
+
+The pairs stand symmetrically about the block's centre line (y = 82.08 um).
+The M7 straps reach about 20 um, half a pitch, beyond the outer pairs, and an
+end of half a pitch drops as much as a whole span between two pairs.
+
+The pitch is what the block's budget leaves for M7. With every M7 strap held
+at the supply along its whole length, the grid below M7 drops 9.76 mV at SS
+(run 8), which leaves 6.0 mV of the 15.75 mV. The block draws 160.6 mA per
+rail at SS (101.2 mW at 0.63 V). Spread evenly over the core's height H of
+159.84 um, this current runs along the 19 M7 straps and the 34 M5 straps of a
+rail that span the core's height, in parallel 0.0289 ohm per um of height (the
+kit's 0.401 and 0.463 ohm per square). A span P between two pairs then drops
+I·r·P²/(8·H), and 6.0 mV allows P = 40.7 um. At 40 um the span drops 5.8 mV.
+
+The width sets the vias and the top's own drop along M8, not the block's. A
+crossing of a 1.0 um strap holds 7 by 13 V7 cuts at their 0.078 um pitch, 0.09
+ohm in all at 8.2 ohm a cut, which drops 0.2 mV at the 2.1 mA that a VDD
+crossing carries on average.
+
+The even spread does not hold at the two register files. Each draws 18.8 mA
+at SS from a column 8.4 um wide that only two M7 straps of each net serve, and
+with the grid above sign-off measured 22.8 mV on VDD and 19.2 mV on VSS at SS
+(run 8), over the limit. The feed of the macro rows is therefore not settled,
+and the drop at other M8 pitches is given in the record of run 8.
 
 Views
 =====

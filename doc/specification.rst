@@ -939,11 +939,96 @@ via pitches that the kit's rules allow. A macro under a band is fed from M7 on
 both sides through at most 2 um of M6, where a 31-um band would have dropped
 about 12 mV on M6 alone.
 
-Static IR drop is at most 2.5% of 0.7 V, 17.5 mV per rail, counted from the M7
-supply pins. The analysis assumes 4 mW for each single-port macro and 6 mW for
-each register file (36 mW of macros in all), and it is checked on the first
-floorplan with the real band positions. LVT is the base threshold flavour, and
-SLVT stays below 25% of the cells.
+LVT is the base threshold flavour, and SLVT stays below 25% of the cells.
+
+Supply drop
+-----------
+
+Static IR drop is at most 2.5% of the supply on each rail at SS, 0.63 V, the
+corner of the statement of work's targets, which is 15.75 mV. It is counted
+from the points where the top's M8 straps cross the block's M7 straps. The
+grid that the analysis assumes for the top, and its crossings, are given in
+the Keflavik-DPD integration notes (section Power connection). The analysis
+takes the power of the workload run with extracted parasitics.
+
+The kit's macro views state only a small power, so the analysis adds a fixed
+power to every macro instance, on top of what its Liberty view gives for the
+workload. At SS the macros then draw 65.7 mW of the block's 101.2 mW, and the
+added part is 36 mW (run 8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 20 14 26
+
+   * - Macro
+     - Instances
+     - Liberty (mW)
+     - Added (mW)
+     - In the analysis (mW)
+   * - ``fakeram_256x64``
+     - 4
+     - 3.01
+     - 4
+     - 7.01
+   * - ``fakeram7_256x32``
+     - 2
+     - 2.99
+     - 4
+     - 6.99
+   * - ``fakeregfile_128x64``
+     - 2
+     - 5.86
+     - 6
+     - 11.86
+
+The strap pitches follow from the budget. The cells draw 35.4 mW at SS over
+the 34,080 um² of core outside the macros, 1.65 uA/um² at 0.63 V, and a
+register file draws 18.8 mA. A strap that is fed at both ends and loaded
+evenly along a span L drops I·R·L/8, where I is the current it carries and R
+its resistance over L. The sheet resistances are the kit's (M1 1.268, M2 0.832,
+M5 0.463, M6 0.380 and M7 0.401 ohm per square).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 62
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - What sets the pitch, with the drop at SS
+   * - M1, M2
+     - 0.018
+     - every row
+     - The rails between VDD straps of M5 drop 0.09 mV, so M5 could stand
+       up to 18 um apart for 1 mV.
+   * - M6
+     - 0.288
+     - 5.4
+     - The register files: seven VDD straps cross each one and carry 2.7 mA
+       apiece from the M7 straps 12.3 um apart, about 5.4 mV. At 10.8 um
+       four straps would drop 9.5 mV.
+   * - M5
+     - 0.12
+     - 5.4
+     - The M6 pitch, so that the two form a square mesh. Over the cells M5
+       drops 0.13 mV and M6 0.22 mV. Over each macro M5 runs at 1.728 um on
+       its M4 supply pins.
+   * - M7
+     - 0.544
+     - 12.288
+     - The band pitch of the reserved tracks, with one VDD and one VSS strap
+       in each free span. The drop along M7 between the top's M8 straps is
+       set by the M8 pitch, which the integration notes derive.
+
+By these estimates the layers below M7 take about 6 mV at a register file.
+With the vias and the macro's own straps, sign-off measured 9.76 mV at SS when
+every M7 strap was held at the supply along its whole length, the worst at
+``u_lms1``'s register file (run 8). That leaves 6.0 mV for the M7 straps
+between the top's M8 straps.
+
+With the top's grid as the integration notes assume it, sign-off measured
+22.8 mV on VDD and 19.2 mV on VSS at SS (run 8), over the limit at both
+register files. The cells away from the macro rows stay within 10.3 mV.
 
 Clock trees
 ===========
