@@ -80,7 +80,7 @@ largest current in one segment rose from 2.3 mA (run 7) to 8.2 mA.
 
 The committed configuration keeps the 40 um pairs, which the even-spread
 derivation of the integration notes gives, so the ir check fails with it. The
-trials show that M8 pairs at 20 um pass at SS with 0.85 mV to spare on VDD. A
+trials show that M8 pairs at 20 um pass at SS with 0.8 mV to spare on VDD. A
 denser M8 grid over the macro rows only, or more M7 straps in the block, were
 not tried. Current density is not judged by the check and was not checked.
 
