@@ -132,7 +132,7 @@ an M8 strap with an M7 strap of the same net. The block's drop limit of 2.5%
 of the supply, 15.75 mV per rail at SS, counts from these crossings, so the
 drop in the top's grid above them adds to it. Sign-off's analysis of the block
 assumes the M8 grid below, and holds each crossing at the supply over a square
-of the M7 strap's width (76 crossings on VDD and 80 on VSS).
+of the M7 strap's width (152 crossings on VDD and 160 on VSS).
 
 .. list-table::
    :header-rows: 1
@@ -145,17 +145,18 @@ of the M7 strap's width (76 crossings on VDD and 80 on VSS).
    * - Width
      - 1.0 um each, 1.0 um apart, centres 2.0 um apart
    * - Pitch of the pairs
-     - 40 um
+     - 20 um at most over the block
    * - VDD centre lines
-     - y = 21.08, 61.08, 101.08 and 141.08 um
+     - y = 11.08 + 20·k um, k = 0 to 7
    * - VSS centre lines
-     - y = 23.08, 63.08, 103.08 and 143.08 um
+     - y = 13.08 + 20·k um, k = 0 to 7
 
 The pairs stand symmetrically about the block's centre line (y = 82.08 um).
-The M7 straps reach about 20 um, half a pitch, beyond the outer pairs, and an
+The M7 straps reach about 10 um, half a pitch, beyond the outer pairs, and an
 end of half a pitch drops as much as a whole span between two pairs.
 
-The pitch is what the block's budget leaves for M7. With every M7 strap held
+The pitch is what the block's budget leaves for M7. For the cells alone an even
+spread would allow 40 um, as follows; the register files set 20 um. With every M7 strap held
 at the supply along its whole length, the grid below M7 drops 9.76 mV at SS
 (run 8), which leaves 6.0 mV of the 15.75 mV. The block draws 160.6 mA per
 rail at SS (101.2 mW at 0.63 V). Spread evenly over the core's height H of
@@ -170,10 +171,14 @@ ohm in all at 8.2 ohm a cut, which drops 0.2 mV at the 2.1 mA that a VDD
 crossing carries on average.
 
 The even spread does not hold at the two register files. Each draws 18.8 mA
-at SS from a column 8.4 um wide that only two M7 straps of each net serve, and
-with the grid above sign-off measured 22.8 mV on VDD and 19.2 mV on VSS at SS
-(run 8), over the limit. The feed of the macro rows is therefore not settled,
-and the drop at other M8 pitches is given in the record of run 8.
+at SS from a column 8.4 um wide that only two M7 straps of each net serve.
+On run 7's layout at SS, sign-off measured at the register files, with M8
+pairs every 40, 30 and 20 um, 22.8, 19.6 and 14.9 mV on VDD and 19.2, 16.0
+and 11.7 mV on VSS (run 8). The M7 share thus falls from 13.0 to 5.1 mV, and
+20 um is the widest of these pitches that keeps both rails within 15.75 mV.
+The block therefore needs M8 pairs at most 20 um apart, at least over the two
+macro rows (y below 40 um and above 120 um); the analysis assumes them over
+the whole block. The figure of the final layout is in the README.
 
 Views
 =====

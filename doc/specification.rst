@@ -1026,9 +1026,12 @@ every M7 strap was held at the supply along its whole length, the worst at
 ``u_lms1``'s register file (run 8). That leaves 6.0 mV for the M7 straps
 between the top's M8 straps.
 
-With the top's grid as the integration notes assume it, sign-off measured
-22.8 mV on VDD and 19.2 mV on VSS at SS (run 8), over the limit at both
-register files. The cells away from the macro rows stay within 10.3 mV.
+The M7 drop between the top's M8 straps is set by their pitch. For an even
+spread of the cells' current 40 um would do, but the register files draw
+18.8 mA each from a column 8.4 um wide: with M8 pairs every 40 um sign-off
+measured 22.8 mV on VDD and 19.2 mV on VSS at SS, and every 20 um 14.9 and
+11.7 mV (run 8, on run 7's layout). The integration notes therefore ask the
+top for M8 pairs at most 20 um apart, and the analysis assumes them.
 
 Clock trees
 ===========
