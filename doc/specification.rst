@@ -955,6 +955,15 @@ keep skew within 80 ps and insertion delay within 350 ps at SS, 0.63 V, 100 C
 with OCV. Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind
 ``dpd_clock_gate``, with their test enable on ``scan_en``.
 
+The sinks of a tree are the clock pins of every register and macro that it
+clocks. Clock gates are part of the tree, not sinks. A sink's latency is the
+late arrival of the clock edge at its pin, counted from the clock port at SS
+with the 5% late derate on the cells and wires of the tree. The insertion delay
+is the largest latency of a tree, and the skew is the largest less the
+smallest. Both ends of the skew come from the same late analysis, so the shared
+part of the tree counts alike in both and no common-path credit is taken. The
+clock tree report gives both figures for every tree.
+
 The port budgets leave these margins, before the setup uncertainty of each
 clock is taken off the period:
 

@@ -55,7 +55,7 @@ check-tree-bad: $(CHECKS_SPEF)
 	  --work $(CHECKS_DIR)/bad/tree --report $(CHECKS_DIR)/bad/clock_tree.rst; \
 	status=$$?; \
 	if [ $$status -ne 1 ]; then echo "checks: the clock tree report ended with status $$status, not 1"; exit 1; fi; \
-	for broken in 'skew .* ps, over 1 ps' 'insertion delay .* ps, over 1 ps'; do \
+	for broken in 'core_clk skew .* ps, over 1 ps' 'insertion delay .* ps, over 1 ps'; do \
 	  grep -q -- "$$broken" $(CHECKS_DIR)/bad/clock_tree.rst \
 	    || { echo "checks: the clock tree report did not fail on '$$broken'"; exit 1; }; \
 	done

@@ -26,11 +26,18 @@ foreach clock [all_clocks] {
 }
 
 # List every clock pin of the macros, which take the rising edge
+# A pin that no clock reaches is written with the clock "-", so that the report fails on it.
 set count 0
+set instances 0
 foreach macro $layout::flow(macro_cells) {
     foreach cell [get_cells -quiet -filter "ref_name == $macro" *] {
+        incr instances
         foreach pin [get_pins -of_objects $cell -filter "is_clock"] {
-            foreach clock [get_property $pin clocks] {
+            set clocks [get_property $pin clocks]
+            if {[llength $clocks] == 0} {
+                puts $file [join [list - macro [get_full_name $pin] rise nan nan] \t]
+            }
+            foreach clock $clocks {
                 set early [get_property $pin arrival_min_rise]
                 set late [get_property $pin arrival_max_rise]
                 puts $file [join [list [get_name $clock] macro [get_full_name $pin] rise $early $late] \t]
@@ -39,6 +46,6 @@ foreach macro $layout::flow(macro_cells) {
         }
     }
 }
-check_progress "listed $count macro clock pins"
+check_progress "listed $count clock pins of $instances macros"
 close $file
 puts "$check_tag: $check_label done"
