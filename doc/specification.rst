@@ -1044,7 +1044,16 @@ There are no clock groups and no multicycle paths. The exceptions are:
        ``shift``, ``test_mode`` passes the ports straight to the flops, and
        the tester changes them only between shifts.
 
-The Gray pointer report gives each pointer's delay and bit spread at SS and FF.
+A pointer bit's delay is counted from the clock pin of its source flop, as
+the maximum delay ignores clock latency. Its arrival is counted at its own
+first synchronizer stage instead, as the arrival at the D pin with the launch
+latency, less the capture clock's arrival at that stage's clock pin. The bit
+spread of a pointer is the largest less the smallest arrival of its five bits,
+so it holds the skew between the five source flops and between the five first
+stages. It is taken once with late latencies and the latest data and once with
+early latencies and the earliest data, and both must stay within 150 ps at SS
+and at FF. The Gray pointer report gives each pointer's delay and both spreads
+at SS and FF.
 
 Sign-off uses one set of constraints per mode (``constraints/func.sdc`` and
 ``constraints/shift.sdc``), each of which fixes ``scan_en`` and ``test_mode``

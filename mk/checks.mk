@@ -43,7 +43,8 @@ check-gray-bad: $(CHECKS_SPEF)
 	  --work $(CHECKS_DIR)/bad/gray --report $(CHECKS_DIR)/bad/gray_report.rst; \
 	status=$$?; \
 	if [ $$status -ne 1 ]; then echo "checks: the Gray pointer report ended with status $$status, not 1"; exit 1; fi; \
-	for broken in 'takes .* ps, over 1 ps' 'spreads over .* ps, over 1 ps'; do \
+	for broken in 'takes .* ps, over 1 ps' 'early arrivals spread over .* ps, over 1 ps' \
+	    'late arrivals spread over .* ps, over 1 ps'; do \
 	  grep -q -- "$$broken" $(CHECKS_DIR)/bad/gray_report.rst \
 	    || { echo "checks: the Gray pointer report did not fail on '$$broken'"; exit 1; }; \
 	done
