@@ -9,8 +9,10 @@ CHECKS_DEF ?= $(FLOW_DIR)/final.def
 CHECKS_NETLIST ?= $(FLOW_DIR)/keflavik_dpd.v
 CHECKS_SPEF ?= $(CHECKS_DIR)/final.spef
 CHECKS_THREADS ?= 4
+# Name of the run that built the layout, such as "run 8 (commit 1234567)", for the reports' headers
+CHECKS_RUN ?=
 CHECKS_INPUTS = --def $(CHECKS_DEF) --spef $(CHECKS_SPEF) --netlist $(CHECKS_NETLIST) \
-	--threads $(CHECKS_THREADS) --openroad $(OPENROAD)
+	--threads $(CHECKS_THREADS) --openroad $(OPENROAD) $(if $(CHECKS_RUN),--run "$(CHECKS_RUN)")
 
 .PHONY: check-gray check-tree check-gray-bad check-tree-bad
 
