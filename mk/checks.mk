@@ -1,4 +1,4 @@
-# Layout checks: Gray pointers and clock trees
+# Layout checks: Gray pointers, clock trees and worst paths
 
 BUILD ?= build
 FLOW_DIR ?= $(BUILD)/flow
@@ -14,7 +14,7 @@ CHECKS_RUN ?=
 CHECKS_INPUTS = --def $(CHECKS_DEF) --spef $(CHECKS_SPEF) --netlist $(CHECKS_NETLIST) \
 	--threads $(CHECKS_THREADS) --openroad $(OPENROAD) $(if $(CHECKS_RUN),--run "$(CHECKS_RUN)")
 
-.PHONY: check-gray check-tree check-gray-bad check-tree-bad
+.PHONY: check-gray check-tree check-gray-bad check-tree-bad report-paths
 
 # Extract the routed layout once for both checks
 # The layout is named by its absolute path, which the flow's rules don't match, so that the checks
@@ -63,3 +63,8 @@ check-tree-bad: $(CHECKS_SPEF)
 	    || { echo "checks: the clock tree report did not fail on '$$broken'"; exit 1; }; \
 	done
 	@echo "checks: the clock tree report failed as expected"
+
+# Worst setup endpoints at SS and hold endpoints at FF in both modes, as an excerpt for the run record
+report-paths: $(CHECKS_SPEF)
+	@$(PYTHON) scripts/worst_paths.py $(CHECKS_INPUTS) --shift-sdc constraints/shift.sdc \
+	  --work $(CHECKS_DIR)/paths --report $(CHECKS_DIR)/worst_paths.rst
