@@ -1043,6 +1043,15 @@ keep skew within 80 ps and insertion delay within 350 ps at SS, 0.63 V, 100 C
 with OCV. Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind
 ``dpd_clock_gate``, with their test enable on ``scan_en``.
 
+The sinks of a tree are the clock pins of every register and macro that it
+clocks. Clock gates are part of the tree, not sinks. A sink's latency is the
+late arrival of the clock edge at its pin, counted from the clock port at SS
+with the 5% late derate on the cells and wires of the tree. The insertion delay
+is the largest latency of a tree, and the skew is the largest less the
+smallest. Both ends of the skew come from the same late analysis, so the shared
+part of the tree counts alike in both and no common-path credit is taken. The
+clock tree report gives both figures for every tree.
+
 The port budgets leave these margins, before the setup uncertainty of each
 clock is taken off the period:
 
@@ -1123,7 +1132,16 @@ There are no clock groups and no multicycle paths. The exceptions are:
        ``shift``, ``test_mode`` passes the ports straight to the flops, and
        the tester changes them only between shifts.
 
-The Gray pointer report gives each pointer's delay and bit spread at SS and FF.
+A pointer bit's delay is counted from the clock pin of its source flop, as
+the maximum delay ignores clock latency. Its arrival is counted at its own
+first synchronizer stage instead, as the arrival at the D pin with the launch
+latency, less the capture clock's arrival at that stage's clock pin. The bit
+spread of a pointer is the largest less the smallest arrival of its five bits,
+so it holds the skew between the five source flops and between the five first
+stages. It is taken once with late latencies and the latest data and once with
+early latencies and the earliest data, and both must stay within 150 ps at SS
+and at FF. The Gray pointer report gives each pointer's delay and both spreads
+at SS and FF.
 
 Sign-off uses one set of constraints per mode (``constraints/func.sdc`` and
 ``constraints/shift.sdc``), each of which fixes ``scan_en`` and ``test_mode``

@@ -1,4 +1,4 @@
-# Layout checks: Gray pointers and clock trees
+# Layout checks: Gray pointers, clock trees and worst paths
 
 BUILD ?= build
 FLOW_DIR ?= $(BUILD)/flow
@@ -9,10 +9,12 @@ CHECKS_DEF ?= $(FLOW_DIR)/final.def
 CHECKS_NETLIST ?= $(FLOW_DIR)/keflavik_dpd.v
 CHECKS_SPEF ?= $(CHECKS_DIR)/final.spef
 CHECKS_THREADS ?= 4
+# Name of the run that built the layout, such as "run 8 (commit 1234567)", for the reports' headers
+CHECKS_RUN ?=
 CHECKS_INPUTS = --def $(CHECKS_DEF) --spef $(CHECKS_SPEF) --netlist $(CHECKS_NETLIST) \
-	--threads $(CHECKS_THREADS) --openroad $(OPENROAD)
+	--threads $(CHECKS_THREADS) --openroad $(OPENROAD) $(if $(CHECKS_RUN),--run "$(CHECKS_RUN)")
 
-.PHONY: check-gray check-tree check-gray-bad check-tree-bad
+.PHONY: check-gray check-tree check-gray-bad check-tree-bad report-paths
 
 # Extract the routed layout once for both checks
 # The layout is named by its absolute path, which the flow's rules don't match, so that the checks
@@ -43,7 +45,8 @@ check-gray-bad: $(CHECKS_SPEF)
 	  --work $(CHECKS_DIR)/bad/gray --report $(CHECKS_DIR)/bad/gray_report.rst; \
 	status=$$?; \
 	if [ $$status -ne 1 ]; then echo "checks: the Gray pointer report ended with status $$status, not 1"; exit 1; fi; \
-	for broken in 'takes .* ps, over 1 ps' 'spreads over .* ps, over 1 ps'; do \
+	for broken in 'takes .* ps, over 1 ps' 'early arrivals spread over .* ps, over 1 ps' \
+	    'late arrivals spread over .* ps, over 1 ps'; do \
 	  grep -q -- "$$broken" $(CHECKS_DIR)/bad/gray_report.rst \
 	    || { echo "checks: the Gray pointer report did not fail on '$$broken'"; exit 1; }; \
 	done
@@ -55,8 +58,13 @@ check-tree-bad: $(CHECKS_SPEF)
 	  --work $(CHECKS_DIR)/bad/tree --report $(CHECKS_DIR)/bad/clock_tree.rst; \
 	status=$$?; \
 	if [ $$status -ne 1 ]; then echo "checks: the clock tree report ended with status $$status, not 1"; exit 1; fi; \
-	for broken in 'skew .* ps, over 1 ps' 'insertion delay .* ps, over 1 ps'; do \
+	for broken in 'core_clk skew .* ps, over 1 ps' 'insertion delay .* ps, over 1 ps'; do \
 	  grep -q -- "$$broken" $(CHECKS_DIR)/bad/clock_tree.rst \
 	    || { echo "checks: the clock tree report did not fail on '$$broken'"; exit 1; }; \
 	done
 	@echo "checks: the clock tree report failed as expected"
+
+# Worst setup endpoints at SS and hold endpoints at FF in both modes, as an excerpt for the run record
+report-paths: $(CHECKS_SPEF)
+	@$(PYTHON) scripts/worst_paths.py $(CHECKS_INPUTS) --shift-sdc constraints/shift.sdc \
+	  --work $(CHECKS_DIR)/paths --report $(CHECKS_DIR)/worst_paths.rst
