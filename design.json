@@ -113,7 +113,8 @@
       "+test=swap",
       "+test=fullscale",
       "+test=skew",
-      "+test=closedloop"
+      "+test=closedloop",
+      "+test=lanestart"
     ]
   },
   "spec": "doc/specification.rst",
