@@ -126,7 +126,9 @@ each of them held and was fixed in the design.
      - ``tready``, ``tvalid`` and ``reg_ack`` are gated by the asynchronously
        asserted reset. The interface states when lane words are first taken
        and that a core reset withdraws the output.
-     - test=resets
+     - test=lanestart (a marker at the first two lane edges after a lane
+       reset falls and at the fourth to sixth after each reset rises),
+       test=resets
    * - R13
      - minor
      - About 21 single-domain chains but one ``scan_in`` and one ``scan_out``.
