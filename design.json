@@ -115,7 +115,8 @@
       "+test=skew",
       "+test=closedloop",
       "+test=realign",
-      "+test=settings"
+      "+test=settings",
+      "+test=lanestart"
     ]
   },
   "spec": "doc/specification.rst",
