@@ -38,7 +38,11 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # Count carrier and register budgets from the mean clock arrival
-source /opt/signoff/sdc.tcl
+# Sign-off loads its SDC helper before it reads this file, and names it by no variable, so the
+# helper is sourced here only where the session lacks it, from the path that make exports.
+if {[info commands at_mean_arrival] eq ""} {
+    source $::env(SIGNOFF_SDC_HELPER)
+}
 
 # core_clk: north edge, carrier inputs
 set core_outside [at_mean_arrival core_clk]

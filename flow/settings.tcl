@@ -29,7 +29,8 @@ namespace eval layout {
     set flow(threads) 4
 
     # Kit
-    set flow(platform) [flow_env PLATFORM_DIR [flow_env FLOW_HOME /opt/orfs/flow]/platforms/asap7]
+    # make exports the flow's home, and PLATFORM_DIR where the kit lies elsewhere
+    set flow(platform) [flow_env PLATFORM_DIR [flow_env FLOW_HOME ""]/platforms/asap7]
     set flow(tech_lef) $flow(platform)/lef/asap7_tech_1x_201209.lef
     set flow(macro_cells) {fakeram_256x64 fakeregfile_128x64 fakeram7_256x32}
     set flow(macro_lefs) [lmap macro $flow(macro_cells) {string cat $flow(platform)/lef/$macro.lef}]

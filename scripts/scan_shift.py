@@ -177,14 +177,17 @@ def main():
     parser.add_argument("--chains", required=True, help="chain listing of the floorplan check")
     parser.add_argument("--out", default="build/sims/scan", help="folder for the chain table and the log")
     parser.add_argument("--build", default="build/sims/scan/model", help="folder for the model and its copies")
-    parser.add_argument("--kit", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
-                                                      "platforms/asap7/verilog/stdcell"))
+    parser.add_argument("--kit", help="the kit's cell models, by default under $FLOW_HOME, which make sets")
     parser.add_argument("--verilator", default="verilator")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--random-bits", type=int, default=2048)
     args = parser.parse_args()
     start = time.monotonic()
+    if args.kit is None:
+        if not os.environ.get("FLOW_HOME"):
+            fail("give --kit, or set FLOW_HOME to the flow's home")
+        args.kit = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/verilog/stdcell")
 
     # Read the inputs
     for path in (args.netlist, args.chains):
