@@ -36,7 +36,8 @@ set_design_rules -same_polarity
 # Read the design and constraints
 puts "synth: reading [llength $rtl_files] source files"
 read_rtl -top keflavik_dpd {*}$rtl_files
-read_sdc -read_dir /opt/signoff $sdc_file
+# The constraints source the sign-off helper, which make names in SIGNOFF_SDC_HELPER
+read_sdc -read_dir [file dirname $env(SIGNOFF_SDC_HELPER)] $sdc_file
 
 # Keep the clock gates
 set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]

@@ -10,6 +10,18 @@ THREADS ?= 4
 BUILD ?= build
 TOP ?= keflavik_dpd
 
+# Probe the programs that the test command runs, the flow's home and the sign-off helper
+PROBE_PROGRAMS ?= $(SIGNOFF) $(SYNTH) $(LAYOUT) $(EQUIV) openroad verilator
+
+.PHONY: tools-probe
+tools-probe:
+	@for program in $(PROBE_PROGRAMS); do \
+	  command -v $$program > /dev/null || { echo "tools: $$program is not installed"; exit 1; }; \
+	done
+	@test -d "$(FLOW_HOME)/platforms/asap7" || { echo "tools: FLOW_HOME '$(FLOW_HOME)' holds no ASAP7 platform"; exit 1; }
+	@test -f "$(SIGNOFF_SDC_HELPER)" || { echo "tools: the SDC helper '$(SIGNOFF_SDC_HELPER)' is missing"; exit 1; }
+	@echo "tools: found $(PROBE_PROGRAMS), the platform in $(FLOW_HOME) and $(SIGNOFF_SDC_HELPER)"
+
 # Sources
 RTL_PACKAGE ?= rtl/dpd_pkg.sv
 RTL_FILES ?= $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
