@@ -6,6 +6,12 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 PYTHON ?= python3
 
+# The flow's home, which holds the kit, and the sign-off command's SDC helper, which the constraints
+# source in every session but sign-off's own
+FLOW_HOME ?= /opt/orfs/flow
+SIGNOFF_SDC_HELPER ?= /opt/signoff/sdc.tcl
+export FLOW_HOME SIGNOFF_SDC_HELPER
+
 .DEFAULT_GOAL := all
 
 # Netlist that equivalence proves: the last of the placement flow
@@ -48,7 +54,7 @@ early: $(FLOW_DIR)/detail_place.def
 
 # Whole sign-off from a clean build, then the project's own checks; every check runs even after a failure
 OWN_CHECKS := flow-check check-gray check-gray-bad check-tree check-tree-bad check-scan check-scan-bad \
-	check-xstate check-xstate-bad test-model
+	check-xstate check-xstate-bad views-sdc-check views-sdc-check-bad test-model
 
 signoff: flow-final
 	@mkdir -p $(BUILD)/signoff
