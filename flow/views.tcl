@@ -1,35 +1,32 @@
-# Block abstract and parasitics
+# Block abstract and netlist
 source [file dirname [info script]]/settings.tcl
 
 set views [flow_env VIEWS_DIR build/views]
 set top $layout::flow(top)
 
 # Open the layout as the final stage does
-# The extraction depends on the libraries and layer settings in the session, and with both
-# corners loaded and the kit's layer settings it gives the final stage's parasitics.
 set_thread_count $layout::flow(threads)
 flow_read_libs {slow fast}
 read_db [flow_env VIEWS_LAYOUT $layout::flow(results)/final.odb]
 flow_set_layers
+set block [ord::get_db_block]
 
-# Extract the parasitics
-# The kit's rules hold a single process model, so one SPEF serves every corner.
-set rules $layout::flow(platform)/rcx_patterns.rules
-set file [open $rules]
-set models [regexp -all -line {^DensityModel\s} [read $file]]
-close $file
-if {$models != 1} {
-    flow_fail "$rules holds $models process models, so each corner needs its own extraction"
+# Write the netlist of the cells that time
+# Fillers, decaps and taps have no timing model, and a timer would read them as empty boxes.
+set physical {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && [llength [get_lib_cells -quiet */[$master getName]]] == 0} {
+        lappend physical [$master getName]
+    }
 }
-set_extraction_rules_file $rules
-extract_parasitics
-write_spef $views/$top.spef
-puts "VIEWS-SPEF [file tail $rules] holds one process model, $top.spef serves every corner"
+set physical [lsort -unique $physical]
+write_verilog -remove_cells $physical $views/$top.v
+puts "VIEWS-NETLIST $top.v written without [llength $physical] kinds of cell that have no timing model"
 
 # Open the M7 bands
 # The bands are blockages for the block's own router. Left in place they would turn into
 # obstructions of the abstract and close the bands to the top, so this session drops them.
-set block [ord::get_db_block]
 set opened 0
 foreach obstruction [$block getObstructions] {
     if {[[[$obstruction getBBox] getTechLayer] getName] eq "M7"} {

@@ -27,7 +27,7 @@ foreach lib $libs {
     read_liberty -corner $corner $lib
 }
 read_db [flow_env VIEWS_LAYOUT $layout::flow(results)/final.odb]
-read_spef -corner $corner $views/$top.spef
+read_spef -corner $corner $views/${top}_$corner.spef
 
 # Read the constraints behind the clock tree
 # They must set no driving cell, so that no driver's delay enters the model's arcs.

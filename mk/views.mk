@@ -13,11 +13,14 @@ VIEWS_MODES ?= func shift
 VIEWS_CORNERS ?= ss tt ff
 
 VIEWS_LIBS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
-VIEWS := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).spef $(VIEWS_LIBS) \
-	$(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).pg.v $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(TOP).$(mode).sdc)
-VIEWS_SESSION = VIEWS_DIR=$(VIEWS_DIR) VIEWS_LAYOUT=$(VIEWS_LAYOUT) VIEWS_SDC=$(VIEWS_TIMING_SDC)
+VIEWS_SPEFS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
+VIEWS_SDCS := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(TOP).$(mode).sdc)
+VIEWS := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_SPEFS) $(VIEWS_LIBS) \
+	$(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).pg.v $(VIEWS_SDCS)
+VIEWS_SESSION = VIEWS_DIR=$(VIEWS_DIR) VIEWS_LAYOUT=$(VIEWS_LAYOUT) VIEWS_SDC=$(VIEWS_TIMING_SDC) \
+	VIEWS_CORNERS="$(VIEWS_CORNERS)"
 
-.PHONY: views views-check-bad views-clean
+.PHONY: views views-check-bad views-clean views-sdc-check views-sdc-check-bad views-tables
 
 views: $(VIEWS) $(VIEWS_DIR)/$(TOP).lef.check.log $(VIEWS_DIR)/timing_check.txt views-check-bad
 	@echo "views: all views in $(VIEWS_DIR)"
@@ -32,11 +35,12 @@ $(1): $(2) FORCE | $(VIEWS_DIR)/logs
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-# $(call views_run,SESSION,SCRIPT,ENVIRONMENT,TARGET) runs a layout session that must end on VIEWS-DONE
+# $(call views_run,SESSION,SCRIPT,ENVIRONMENT,TARGET[,PROGRAM]) runs a session that must end on VIEWS-DONE,
+# by default in the layout tool
 define views_run
 	@echo "views: $(1) running, log in $(VIEWS_DIR)/logs/$(1).log"
 	@start=$$(date +%s); \
-	if $(3) $(PNR) $(2) > $(VIEWS_DIR)/logs/$(1).log 2>&1 \
+	if $(3) $(or $(5),$(PNR)) $(2) > $(VIEWS_DIR)/logs/$(1).log 2>&1 \
 	   && grep -q '^VIEWS-DONE $(1)$$' $(VIEWS_DIR)/logs/$(1).log; then \
 	  grep '^VIEWS-' $(VIEWS_DIR)/logs/$(1).log | grep -v '^VIEWS-DONE' || true; \
 	  echo "views: $(1) done in $$(( $$(date +%s) - start )) s"; \
@@ -49,13 +53,26 @@ endef
 
 views_copy = mkdir -p $(@D) && echo "views: copying $< to $@" && cp $< $@.new && mv $@.new $@
 
-# Abstract and parasitics
+# Abstract, parasitics and the netlist of the cells that time
 $(eval $(call views_key,$(VIEWS_DIR)/abstract.key,flow/views.tcl $(VIEWS_LAYOUT)))
 
 $(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/abstract.key
 	$(call views_run,abstract,flow/views.tcl,$(VIEWS_SESSION),$@)
 
-$(VIEWS_DIR)/$(TOP).spef: $(VIEWS_DIR)/$(TOP).lef ;
+$(VIEWS_DIR)/$(TOP).v: $(VIEWS_DIR)/$(TOP).lef ;
+
+# Parasitics, extracted by OpenROAD from the final DEF with the kit's layer settings
+# The layout tool's own extraction of run 7's layout timed the worst setup path 7.5 ps slower than
+# sign-off's parasitics did. OpenROAD's, with the kit's via resistances, gave sign-off's slack.
+VIEWS_DEF ?= $(FLOW_DIR)/final.def
+VIEWS_OPENROAD ?= $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
+
+$(eval $(call views_key,$(VIEWS_DIR)/spef.key,flow/views_spef.tcl $(VIEWS_DEF)))
+
+$(firstword $(VIEWS_SPEFS)): $(VIEWS_DIR)/spef.key
+	$(call views_run,spef,flow/views_spef.tcl,$(VIEWS_SESSION) VIEWS_DEF=$(VIEWS_DEF),$(VIEWS_SPEFS),$(VIEWS_OPENROAD))
+
+$(wordlist 2,$(words $(VIEWS_SPEFS)),$(VIEWS_SPEFS)): $(firstword $(VIEWS_SPEFS)) ;
 
 $(VIEWS_DIR)/$(TOP).lef.check.log: $(VIEWS_DIR)/$(TOP).lef scripts/check_abstract.py $(FLOW_SETTINGS)
 	@echo "views: checking the M7 bands of $<"
@@ -76,7 +93,7 @@ $(VIEWS_TIMING_SDC): constraints/func.sdc | $(VIEWS_DIR)/logs
 
 # Timing models, one session a corner
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_key,$(VIEWS_DIR)/timing_$(corner).key,\
-	flow/views_timing.tcl $(VIEWS_LAYOUT) $(VIEWS_DIR)/$(TOP).spef $(VIEWS_TIMING_SDC))))
+	flow/views_timing.tcl $(VIEWS_LAYOUT) $(VIEWS_DIR)/$(TOP)_$(corner).spef $(VIEWS_TIMING_SDC))))
 
 $(VIEWS_LIBS): $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/timing_%.key
 	$(call views_run,timing_$*,flow/views_timing.tcl,$(VIEWS_SESSION) VIEWS_CORNER=$*,$@)
@@ -91,20 +108,76 @@ VIEWS_MODELS = $(join $(addsuffix :,$(VIEWS_CORNERS)),$(VIEWS_LIBS))
 $(VIEWS_DIR)/timing_check.txt: $(VIEWS_LIBS) flow/views_readback.tcl
 	$(call views_run,readback,flow/views_readback.tcl,VIEWS_MODELS="$(VIEWS_MODELS)" VIEWS_TABLE=$@,$@)
 
-# Stream, netlists and mode constraints, as they are
-$(FLOW_DIR)/$(TOP).v $(FLOW_DIR)/$(TOP).pg.v: $(FLOW_DIR)/final.odb ;
+# Stream and the netlist with supplies, as they are
+$(FLOW_DIR)/$(TOP).pg.v: $(FLOW_DIR)/final.odb ;
 
 $(VIEWS_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
-	@$(views_copy)
-
-$(VIEWS_DIR)/$(TOP).v: $(FLOW_DIR)/$(TOP).v
 	@$(views_copy)
 
 $(VIEWS_DIR)/$(TOP).pg.v: $(FLOW_DIR)/$(TOP).pg.v
 	@$(views_copy)
 
-$(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(TOP).$(mode).sdc): $(VIEWS_DIR)/$(TOP).%.sdc: constraints/%.sdc
-	@$(views_copy)
+# Resolved constraints of each mode, read behind the clock tree on the final layout
+$(foreach mode,$(VIEWS_MODES),$(eval $(call views_key,$(VIEWS_DIR)/sdc_$(mode).key,\
+	flow/views_sdc.tcl $(VIEWS_LAYOUT) $(VIEWS_SPEFS) constraints/$(mode).sdc)))
+
+$(VIEWS_SDCS): $(VIEWS_DIR)/$(TOP).%.sdc: $(VIEWS_DIR)/sdc_%.key
+	$(call views_run,sdc_$*,flow/views_sdc.tcl,$(VIEWS_SESSION) VIEWS_MODE=$*,$@)
+
+$(VIEWS_DIR)/$(TOP).%.exceptions.tsv: $(VIEWS_DIR)/$(TOP).%.sdc ;
+
+# Read each resolved SDC back in a plain timing session with the views' netlist and parasitics, setup
+# at the slow corner and hold at the fast one, and compare with sign-off's figures
+VIEWS_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
+VIEWS_READBACK_DIR ?= $(VIEWS_DIR)/readback
+VIEWS_READBACK_TOLERANCE ?= 0.5
+VIEWS_READBACK_LIBS_SS ?= $(SLOW_LIBS)
+VIEWS_READBACK_LIBS_FF ?= $(subst _SS_,_FF_,$(SLOW_LIBS))
+VIEWS_READBACK_SPEF_SS ?= $(VIEWS_DIR)/$(TOP)_ss.spef
+VIEWS_READBACK_SPEF_FF ?= $(VIEWS_DIR)/$(TOP)_ff.spef
+VIEWS_READBACK_CASES := $(foreach mode,$(VIEWS_MODES),$(mode):setup:SS $(mode):hold:FF)
+
+# $(call views_readback,SDC,MODE,CHECK,CORNER,WORK) times one mode and check at one corner
+views_readback = $(PYTHON) scripts/sdc_readback.py --sdc $(1) --mode $(2) --check $(3) --corner $(4) \
+	--libs $(VIEWS_READBACK_LIBS_$(4)) --netlist $(VIEWS_DIR)/$(TOP).v --spef $(VIEWS_READBACK_SPEF_$(4)) \
+	--signoff $(VIEWS_SIGNOFF)/timing --top $(TOP) --tolerance $(VIEWS_READBACK_TOLERANCE) --work $(5) \
+	--threads $(THREADS)
+
+views_readback_case = $(call views_readback,$(VIEWS_DIR)/$(TOP).$(word 1,$(1)).sdc,$(word 1,$(1)),$(word 2,$(1)),$(word 3,$(1)),$(VIEWS_READBACK_DIR)/$(word 1,$(1))_$(word 2,$(1)))
+
+views-sdc-check: $(VIEWS_SDCS) $(VIEWS_DIR)/$(TOP).v $(VIEWS_SPEFS) scripts/sdc_readback.py scripts/sdc_readback.tcl
+	@status=0; \
+	$(foreach case,$(VIEWS_READBACK_CASES),$(call views_readback_case,$(subst :, ,$(case))) || status=1; ) \
+	if [ $$status -ne 0 ]; then echo "views: a resolved SDC disagrees with sign-off"; exit 1; fi
+	@echo "views: both resolved SDCs agree with sign-off within $(VIEWS_READBACK_TOLERANCE) ps"
+
+# The read-back must fail on a resolved SDC that lost the core reset's bound, whose slack then moves,
+# and on one that names a pin the netlist lacks.
+VIEWS_BAD_SDC_DIR = $(VIEWS_READBACK_DIR)/bad
+
+views-sdc-check-bad: $(VIEWS_DIR)/$(TOP).func.sdc $(VIEWS_DIR)/$(TOP).v $(VIEWS_SPEFS) scripts/sdc_readback.py \
+		scripts/sdc_readback.tcl
+	@mkdir -p $(VIEWS_BAD_SDC_DIR)
+	@echo "views: a resolved SDC without the core reset's set_max_delay must fail the read-back"
+	@grep -v -E '^set_max_delay .* -from \[get_ports core_rst_n\]' $< > $(VIEWS_BAD_SDC_DIR)/missing.sdc
+	@test $$(( $$(wc -l < $<) - $$(wc -l < $(VIEWS_BAD_SDC_DIR)/missing.sdc) )) -eq 1 \
+	  || { echo "views: $< has no single bound on core_rst_n to take out"; exit 1; }
+	@$(call views_readback,$(VIEWS_BAD_SDC_DIR)/missing.sdc,func,setup,SS,$(VIEWS_BAD_SDC_DIR)/missing) \
+	  > $(VIEWS_BAD_SDC_DIR)/missing.log 2>&1; status=$$?; \
+	  cat $(VIEWS_BAD_SDC_DIR)/missing.log; \
+	  if [ $$status -eq 0 ]; then echo "views: the SDC without the bound passed"; exit 1; fi; \
+	  grep -q 'group path delay: .* DIFFERS' $(VIEWS_BAD_SDC_DIR)/missing.log \
+	    || { echo "views: the SDC without the bound did not fail on the bounded paths' slack"; exit 1; }
+	@echo "views: the SDC without the bound failed as expected"
+	@echo "views: a resolved SDC that names a missing pin must fail the read-back"
+	@{ cat $<; echo 'set_false_path -hold -to [get_pins {u_missing.sync_stage1/D}]'; } > $(VIEWS_BAD_SDC_DIR)/unknown.sdc
+	@$(call views_readback,$(VIEWS_BAD_SDC_DIR)/unknown.sdc,func,setup,SS,$(VIEWS_BAD_SDC_DIR)/unknown) \
+	  > $(VIEWS_BAD_SDC_DIR)/unknown.log 2>&1; status=$$?; \
+	  cat $(VIEWS_BAD_SDC_DIR)/unknown.log; \
+	  if [ $$status -eq 0 ]; then echo "views: the SDC with a missing pin passed"; exit 1; fi; \
+	  grep -q 'message from the netlist, parasitics or constraints: .*u_missing' $(VIEWS_BAD_SDC_DIR)/unknown.log \
+	    || { echo "views: the SDC with a missing pin did not fail on its warning"; exit 1; }
+	@echo "views: the SDC with a missing pin failed as expected"
 
 # Each check must fail on a bad view: an M7 obstruction across the die, and a fast model
 # that is the slow one under another name.
@@ -139,3 +212,10 @@ views-check-bad: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_LIBS) scripts/check_abstract.py
 
 views-clean:
 	rm -rf $(VIEWS_DIR)
+
+# Regenerate the pin and exception tables of the integration notes from the views
+# VIEWS_RUN names the run whose layout the views come from, as the notes cite it.
+views-tables: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_SDCS) scripts/integration_tables.py
+	@test -n "$(VIEWS_RUN)" || { echo "views: name the layout's run, as in VIEWS_RUN=\"run 7\""; exit 1; }
+	@$(PYTHON) scripts/integration_tables.py --lef $(VIEWS_DIR)/$(TOP).lef --run "$(VIEWS_RUN)" \
+	  --exceptions $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(TOP).$(mode).exceptions.tsv)
