@@ -31,6 +31,7 @@ module dpd_deskew
   output logic [1:0]  res_overflow,
   output logic [31:0] s_base,
   output logic [31:0] release_cycle,
+  output logic        realign,
 
   // Residual pairs per band
   output logic [1:0]  pair_valid,
@@ -149,6 +150,7 @@ module dpd_deskew
 
   assign lost = |lost_lanes;
   assign clear = lost || restart || drain;
+  assign realign = clear;
 
   // Pop requests
   always_comb begin
@@ -217,11 +219,13 @@ module dpd_deskew
     end
   end
 
+  // Latch the release's cycle with S_BASE, two cycles on, so that a restart, lane reset or loss that
+  // clears the release pair in those cycles leaves both
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       release_cycle <= '0;
-    end else if (release_now) begin
-      release_cycle <= cycle_count;
+    end else if (stage2_valid && stage2_release) begin
+      release_cycle <= cycle_count - 32'd2;
     end
   end
 
