@@ -137,26 +137,33 @@ VIEWS_READBACK_SPEF_SS ?= $(VIEWS_DIR)/$(TOP)_ss.spef
 VIEWS_READBACK_SPEF_FF ?= $(VIEWS_DIR)/$(TOP)_ff.spef
 VIEWS_READBACK_CASES := $(foreach mode,$(VIEWS_MODES),$(mode):setup:SS $(mode):hold:FF)
 
+# The kit's clock gates are read from copies without the enable condition on CLK->GCLK, which with
+# scan_en held at 1 would stop every rising edge at the gate. Sign-off times through them.
+VIEWS_READBACK_LIBERTY ?= $(VIEWS_DIR)/liberty
+
 # $(call views_readback,SDC,MODE,CHECK,CORNER,WORK) times one mode and check at one corner
 views_readback = $(PYTHON) scripts/sdc_readback.py --sdc $(1) --mode $(2) --check $(3) --corner $(4) \
 	--libs $(VIEWS_READBACK_LIBS_$(4)) --netlist $(VIEWS_DIR)/$(TOP).v --spef $(VIEWS_READBACK_SPEF_$(4)) \
 	--signoff $(VIEWS_SIGNOFF)/timing --top $(TOP) --tolerance $(VIEWS_READBACK_TOLERANCE) --work $(5) \
-	--threads $(THREADS)
+	--icg-liberty $(VIEWS_READBACK_LIBERTY) --threads $(THREADS)
 
 views_readback_case = $(call views_readback,$(VIEWS_DIR)/$(TOP).$(word 1,$(1)).sdc,$(word 1,$(1)),$(word 2,$(1)),$(word 3,$(1)),$(VIEWS_READBACK_DIR)/$(word 1,$(1))_$(word 2,$(1)))
 
-views-sdc-check: $(VIEWS_SDCS) $(VIEWS_DIR)/$(TOP).v $(VIEWS_SPEFS) scripts/sdc_readback.py scripts/sdc_readback.tcl
+views-sdc-check: $(VIEWS_SDCS) $(VIEWS_DIR)/$(TOP).v $(VIEWS_SPEFS) scripts/sdc_readback.py scripts/sdc_readback.tcl \
+		scripts/icg_liberty.py
 	@status=0; \
 	$(foreach case,$(VIEWS_READBACK_CASES),$(call views_readback_case,$(subst :, ,$(case))) || status=1; ) \
 	if [ $$status -ne 0 ]; then echo "views: a resolved SDC disagrees with sign-off"; exit 1; fi
 	@echo "views: both resolved SDCs agree with sign-off within $(VIEWS_READBACK_TOLERANCE) ps"
 
 # The read-back must fail on a resolved SDC that lost the core reset's bound, whose slack then moves,
-# and on one that names a pin the netlist lacks.
+# and on one that names a pin the netlist lacks. The clock gates' copy must fail on a file that is
+# already a copy.
 VIEWS_BAD_SDC_DIR = $(VIEWS_READBACK_DIR)/bad
+VIEWS_BAD_GATES = $(VIEWS_READBACK_LIBERTY)/$(patsubst %.gz,%,$(notdir $(firstword $(foreach lib,$(VIEWS_READBACK_LIBS_SS),$(if $(findstring _SEQ_,$(lib)),$(lib))))))
 
 views-sdc-check-bad: $(VIEWS_DIR)/$(TOP).func.sdc $(VIEWS_DIR)/$(TOP).v $(VIEWS_SPEFS) scripts/sdc_readback.py \
-		scripts/sdc_readback.tcl
+		scripts/sdc_readback.tcl scripts/icg_liberty.py
 	@mkdir -p $(VIEWS_BAD_SDC_DIR)
 	@echo "views: a resolved SDC without the core reset's set_max_delay must fail the read-back"
 	@grep -v -E '^set_max_delay .* -from \[get_ports core_rst_n\]' $< > $(VIEWS_BAD_SDC_DIR)/missing.sdc
@@ -178,6 +185,14 @@ views-sdc-check-bad: $(VIEWS_DIR)/$(TOP).func.sdc $(VIEWS_DIR)/$(TOP).v $(VIEWS_
 	  grep -q 'message from the netlist, parasitics or constraints: .*u_missing' $(VIEWS_BAD_SDC_DIR)/unknown.log \
 	    || { echo "views: the SDC with a missing pin did not fail on its warning"; exit 1; }
 	@echo "views: the SDC with a missing pin failed as expected"
+	@echo "views: a clock gate's Liberty without the enable condition must fail the copy"
+	@$(PYTHON) scripts/icg_liberty.py --out $(VIEWS_BAD_SDC_DIR)/liberty $(VIEWS_BAD_GATES) \
+	  > $(VIEWS_BAD_SDC_DIR)/liberty.log 2>&1; status=$$?; \
+	  cat $(VIEWS_BAD_SDC_DIR)/liberty.log; \
+	  if [ $$status -eq 0 ]; then echo "views: the copy of a copy passed"; exit 1; fi; \
+	  grep -q '0 conditioned CLK->GCLK arcs' $(VIEWS_BAD_SDC_DIR)/liberty.log \
+	    || { echo "views: the copy of a copy did not fail on its clock gates"; exit 1; }
+	@echo "views: the copy of a copy failed as expected"
 
 # Each check must fail on a bad view: an M7 obstruction across the die, and a fast model
 # that is the slow one under another name.

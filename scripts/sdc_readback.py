@@ -9,6 +9,8 @@ import sys
 import time
 from pathlib import Path
 
+import icg_liberty
+
 ROOT = Path(__file__).resolve().parent.parent
 GROUP = re.compile(r"^Path Group: (.+)$")
 SLACK = re.compile(r"^\s*(-?\d+\.\d+)\s+slack \((MET|VIOLATED)\)")
@@ -30,6 +32,9 @@ def parse_options():
     parser.add_argument("--tolerance", type=float, default=0.5, help="largest difference allowed, in ps")
     parser.add_argument("--work", required=True, help="folder for the session's log and report")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--icg-liberty", metavar="DIR",
+                        help="read the Liberty files that hold clock gates from copies in DIR, "
+                             "without the enable condition on their CLK->GCLK arcs")
     parser.add_argument("--sta", default=os.environ.get("STA", "sta"))
     return parser.parse_args()
 
@@ -57,10 +62,10 @@ def worst_by_group(path, scale):
     return worst, negative
 
 
-def run_session(options, work):
+def run_session(options, libs, work):
     log_path = work / "sta.log"
     report = work / f"{options.check}.rpt"
-    env = dict(os.environ, READBACK_LIBS=" ".join(str(Path(lib).resolve()) for lib in options.libs),
+    env = dict(os.environ, READBACK_LIBS=" ".join(str(Path(lib).resolve()) for lib in libs),
                READBACK_NETLIST=str(Path(options.netlist).resolve()), READBACK_TOP=options.top,
                READBACK_SPEF=str(Path(options.spef).resolve()), READBACK_SDC=str(Path(options.sdc).resolve()),
                READBACK_CHECK=options.check, READBACK_REPORT=str(report))
@@ -90,8 +95,23 @@ def main():
             print(f"readback: FAIL {label}: {path} is missing")
             return 1
 
+    # Copy the clock gates' libraries, so that scan_en at 1 leaves their clocks running
+    libs = options.libs
+    if options.icg_liberty:
+        print(f"readback: the clock gates are read from copies of the kit's Liberty without the condition "
+              f"{icg_liberty.CONDITION} on their CLK->GCLK arcs, because with it OpenSTA passes no rising edge "
+              "through a gate whose ENA or SE is held at 1", flush=True)
+        try:
+            libs = icg_liberty.copy_libs(libs, options.icg_liberty, report=lambda text: print(f"readback: {text}"))
+        except (OSError, ValueError) as error:
+            print(f"readback: FAIL {label}: the clock gates' Liberty could not be copied: {error}")
+            return 1
+        if libs == options.libs:
+            print(f"readback: FAIL {label}: no Liberty file holds a clock gate to copy")
+            return 1
+
     print(f"readback: timing {Path(options.netlist).name} with {Path(options.sdc).name}, {label}", flush=True)
-    status, lines, report = run_session(options, work)
+    status, lines, report = run_session(options, libs, work)
     if status != 0 or "READBACK-DONE" not in lines:
         faults.append(f"the session ended with status {status} before its end")
 
