@@ -14,8 +14,13 @@ if {$mode eq "" || ![file exists $source_sdc]} {
 # Open the final layout at every corner
 # The reference pin that at_mean_arrival picks must sit near the mean arrival at SS, TT and FF
 # alike, because the resolved file names one pin for all three.
+# The clock gates come from copies without the enable condition on CLK->GCLK. With scan_en held
+# at 1 that condition stops every rising edge at the gate, and the mean arrival of the shift
+# mode would leave out the registers behind it, which sign-off counts.
 set_thread_count $layout::flow(threads)
 set corners {ss tt ff}
+set gate_copies [flow_env VIEWS_ICG_LIBERTY $views/liberty]
+set patch_script [file dirname [info script]]/../scripts/icg_liberty.py
 define_corners {*}$corners
 foreach corner $corners {
     switch -- $corner {
@@ -23,6 +28,8 @@ foreach corner $corners {
         tt { set libs [string map {_SS_ _TT_} $layout::flow(libs,slow)] }
         ff { set libs $layout::flow(libs,fast) }
     }
+    set libs [exec [flow_env PYTHON python3] $patch_script --out $gate_copies {*}$libs 2>@ stdout]
+    puts "VIEWS-SDC $mode: $corner clock gates read from [llength [lsearch -all $libs $gate_copies/*]] copies in $gate_copies"
     foreach lib $libs {
         read_liberty -corner $corner $lib
     }

@@ -119,10 +119,10 @@ $(VIEWS_DIR)/$(TOP).pg.v: $(FLOW_DIR)/$(TOP).pg.v
 
 # Resolved constraints of each mode, read behind the clock tree on the final layout
 $(foreach mode,$(VIEWS_MODES),$(eval $(call views_key,$(VIEWS_DIR)/sdc_$(mode).key,\
-	flow/views_sdc.tcl $(VIEWS_LAYOUT) $(VIEWS_SPEFS) constraints/$(mode).sdc)))
+	flow/views_sdc.tcl scripts/icg_liberty.py $(VIEWS_LAYOUT) $(VIEWS_SPEFS) constraints/$(mode).sdc)))
 
 $(VIEWS_SDCS): $(VIEWS_DIR)/$(TOP).%.sdc: $(VIEWS_DIR)/sdc_%.key
-	$(call views_run,sdc_$*,flow/views_sdc.tcl,$(VIEWS_SESSION) VIEWS_MODE=$*,$@)
+	$(call views_run,sdc_$*,flow/views_sdc.tcl,$(VIEWS_SESSION) VIEWS_MODE=$* PYTHON=$(PYTHON),$@)
 
 $(VIEWS_DIR)/$(TOP).%.exceptions.tsv: $(VIEWS_DIR)/$(TOP).%.sdc ;
 
