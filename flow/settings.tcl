@@ -94,6 +94,15 @@ namespace eval layout {
     set macros(pair_gap) 1.08
     set macros(tap_distance) 25
     set macros(mouth_depth) 5.4
+
+    # Each lane receiver takes a region of the west strip, ending short of the macro rows'
+    # halo, as tall as its cells need at the lane density. The density is counted before the
+    # scan swap, which adds a quarter to each flop, and leaves room for the lane tree.
+    # A Gray box of 100 sites by 6 rows holds 24 scan flops, over twice a pointer's ten.
+    set macros(lane_width) 20.0
+    set macros(lane_density) 0.45
+    set macros(gray_box) {5.4 1.62}
+
     set macros(north) {
         u_capture0 fakeram7_256x32
         u_lms0 fakeregfile_128x64
