@@ -34,6 +34,8 @@ MACRO_UNITS = {
     "south": ["u_capture1", "u_lms1", "u_delay2", "u_delay3"],
 }
 ALLOWED_ORIENTS = {"N", "FN"}
+LANE_STRIP = 20.0
+GRAY_HALF_PERIMETER = 10.0
 CLOCK_PATH_PINS = ("A", "CLK")
 
 
@@ -417,14 +419,89 @@ def main():
     soft = [blockage for blockage in layout.blockages if blockage["kind"] == "placement" and blockage["soft"]]
     report.check("channel mouths", len(soft) >= 4, f"{len(soft)} soft placement blockages over the channel mouths")
 
-    # Lane receivers beside their pins
+    # Lane receivers in their regions, beside their pins
+    def cell_box(component):
+        width, height = lef.macros[component["master"]]["size"] if component["master"] in lef.macros else (0.0, 0.0)
+        return (component["x"], component["y"], component["x"] + round(width * units), component["y"] + round(height * units))
+
+    def inside(box, area):
+        return area[0] <= box[0] and area[1] <= box[1] and box[2] <= area[2] and box[3] <= area[3]
+
+    lane_areas = {}
     for lane in range(4):
-        spots = [(component["x"] / units, component["y"] / units) for name, component in layout.components.items()
-                 if name.startswith(f"u_lane_rx{lane}.") and component["placed"]]
-        if spots:
-            xs, ys = zip(*spots)
-            report.note(f"lane receiver {lane}", f"{len(spots)} cells, centre {sum(xs) / len(xs):.1f} {sum(ys) / len(ys):.1f} um, "
-                        f"x {min(xs):.1f} to {max(xs):.1f}, y {min(ys):.1f} to {max(ys):.1f}")
+        boxes = layout.regions.get(f"lane_rx{lane}", [])
+        if not boxes:
+            report.check(f"lane region {lane}", False, f"no region lane_rx{lane}")
+            continue
+        area = (min(box[0] for box in boxes), min(box[1] for box in boxes),
+                max(box[2] for box in boxes), max(box[3] for box in boxes))
+        lane_areas[lane] = area
+        pins = [pin["y"] for port, pin in layout.pins.items() if pin["y"] is not None
+                and re.match(rf"lane{lane}_|lane_clk{lane}$|lane_rst_n{lane}$", port)]
+        cells = {name: cell_box(component) for name, component in layout.components.items()
+                 if name.startswith(f"u_lane_rx{lane}.") and component["placed"]}
+        outside = sorted(name for name, box in cells.items() if not inside(box, area))
+        band_top = core[3] - lane * (core[3] - core[1]) / 4
+        band_bottom = band_top - (core[3] - core[1]) / 4
+        in_strip = (area[0] >= core[0] and area[2] <= core[0] + LANE_STRIP * units
+                    and area[1] >= band_bottom and area[3] <= band_top)
+        facing = bool(pins) and area[1] <= sum(pins) / len(pins) <= area[3]
+        report.check(f"lane region {lane}", bool(cells) and in_strip and facing and not outside,
+                     f"x {area[0] / units:.1f} to {area[2] / units:.1f}, y {area[1] / units:.1f} to {area[3] / units:.1f} um "
+                     f"({'in' if in_strip else 'outside'} its band of the {LANE_STRIP:.0f} um west strip, "
+                     f"{'facing' if facing else 'not facing'} its {len(pins)} pins), "
+                     f"{len(outside)} of {len(cells)} cells outside {outside[:3]}")
+
+    # Gray pointer groups
+    for lane in range(4):
+        for pointer in ("write", "read"):
+            sources = [name for name in layout.components if re.match(rf"u_lane_rx{lane}\.{pointer}_gray\[\d+\]", name)]
+            stages = [name for name in layout.components
+                      if re.match(rf"u_lane_rx{lane}\.g_{pointer}_gray_sync\[\d+\]\.u_sync\.sync_stage1", name)]
+            boxes = [cell_box(layout.components[name]) for name in sources + stages if layout.components[name]["placed"]]
+            if not sources or len(sources) != len(stages) or len(boxes) != len(sources) + len(stages):
+                report.check(f"gray group u_lane_rx{lane} {pointer}", False,
+                             f"{len(sources)} source flops, {len(stages)} first stages, {len(boxes)} placed")
+                continue
+            width = (max(box[2] for box in boxes) - min(box[0] for box in boxes)) / units
+            height = (max(box[3] for box in boxes) - min(box[1] for box in boxes)) / units
+            report.check(f"gray group u_lane_rx{lane} {pointer}", width + height <= GRAY_HALF_PERIMETER,
+                         f"{len(sources)} bits in {width:.2f} x {height:.2f} um, half perimeter "
+                         f"{width + height:.2f} um for {GRAY_HALF_PERIMETER:.0f} um at most")
+
+    # Lane trees, traced from the clock pin through buffers and clock gates
+    instance_pins = {}
+    for net, connections in layout.nets.items():
+        for instance, pin in connections:
+            instance_pins.setdefault(instance, {})[pin] = net
+    for lane in range(4):
+        nets = [net for net, connections in layout.nets.items() if ("PIN", f"lane_clk{lane}") in connections]
+        seen = set()
+        buffers = []
+        sinks = []
+        while nets:
+            net = nets.pop()
+            for instance, pin in layout.nets.get(net, []):
+                if instance == "PIN" or instance in seen or pin not in ("A", "CLK"):
+                    continue
+                seen.add(instance)
+                master = layout.components.get(instance, {}).get("master", "")
+                output = instance_pins.get(instance, {}).get("GCLK" if master.startswith("ICG") else "Y")
+                if re.match(r"(BUF|INV|ICG)", master) and output:
+                    buffers.append(instance)
+                    nets.append(output)
+                else:
+                    sinks.append(instance)
+        boxes = [cell_box(layout.components[name]) for name in buffers + sinks if name in layout.components]
+        area = lane_areas.get(lane)
+        if not sinks or area is None:
+            report.check(f"lane tree {lane}", False, f"{len(sinks)} sinks found, region {'found' if area else 'missing'}")
+            continue
+        outside = [name for name, box in zip(buffers + sinks, boxes) if not inside(box, area)]
+        report.check(f"lane tree {lane}", not outside,
+                     f"{len(buffers)} buffers and clock gates, {len(sinks)} sinks in x {min(box[0] for box in boxes) / units:.1f} to "
+                     f"{max(box[2] for box in boxes) / units:.1f}, y {min(box[1] for box in boxes) / units:.1f} to "
+                     f"{max(box[3] for box in boxes) / units:.1f} um, {len(outside)} outside its region {outside[:3]}")
 
     # Pin sides
     middle = (core[1] + core[3]) / 2
