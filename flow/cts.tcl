@@ -8,6 +8,51 @@ set block [ord::get_db_block]
 # Estimate clock wires on M5, where the trees are routed
 set_wire_rc -clock -layer $layout::cts(wire_layer)
 
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+}
+
+# Find the centroid of the core clock's sinks, registers and macros alike
+set sinks [dict create]
+foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+    set inst [$block findInst [get_full_name [$pin instance]]]
+    dict set sinks [$inst getName] [centre $inst]
+}
+foreach iterm [[$block findNet core_clk] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        dict set sinks [[$iterm getInst] getName] [centre [$iterm getInst]]
+    }
+}
+set sum_x 0.0
+set sum_y 0.0
+dict for {name spot} $sinks {
+    set sum_x [expr {$sum_x + [lindex $spot 0]}]
+    set sum_y [expr {$sum_y + [lindex $spot 1]}]
+}
+set sinks [dict size $sinks]
+set hub_x [expr {$sum_x / $sinks}]
+set hub_y [expr {$sum_y / $sinks}]
+
+# Move core_clk onto the south edge below the centroid
+# The pin carries no data, and placement never saw the clock net, so the move leaves the
+# placement as it is. The pin keeps its layer and shape.
+set port [$block findBTerm core_clk]
+set shape [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+set layer [[$shape getTechLayer] getName]
+set old_x [expr {[$shape xCenter] / double($dbu)}]
+place_pin -pin_name core_clk -layer $layer -location [list $hub_x [expr {[$die yMin] / double($dbu)}]] \
+    -pin_size [list [expr {[$shape getDX] / double($dbu)}] [expr {[$shape getDY] / double($dbu)}]] -force_to_die_boundary
+set shape [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+set pin_x [expr {[$shape xCenter] / double($dbu)}]
+set pin_y [expr {[$shape yMax] / double($dbu)}]
+puts [format "FLOW-CTS core_clk pin from x %.3f to %.3f um, below the centroid of %d sinks at %.1f %.1f um" \
+    $old_x $pin_x $sinks $hub_x $hub_y]
+
 # Take the macros off the clock nets
 # The tree builder would put the macros on a tree of their own, clocked well before their
 # registers. Their clock pins are hung on the register tree once it is built.
@@ -28,10 +73,76 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Lift the lane and Gray regions while the trees are built
+# The tree builder keeps its buffers out of every region, so the lane trees would ring their
+# receivers. The regions come back once the trees stand, each lane tree in its receiver's group.
+set lifted {}
+foreach region [$block getRegions] {
+    set name [$region getName]
+    if {![regexp {^(lane|gray)_rx\d} $name]} {
+        continue
+    }
+    set boxes {}
+    foreach box [$region getBoundaries] {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set group [$block findGroup $name]
+    lappend lifted $name $boxes [$group getInsts]
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+}
+
+# Lay the core trunk from the pin to the centroid
+# A root buffer at the pin drives the trunk straight north to a hub buffer at the centroid,
+# from which the tree is built. The trunk is common to every register, so its delay costs no
+# OCV spread, and the branches below the hub are as short as the sinks allow. The hub goes
+# in after the root and takes over the root's output net, which is therefore named for the hub.
+set root [insert_buffer -buffer_cell $layout::cts(root_buffer) -net core_clk \
+    -location [list $pin_x [expr {$pin_y + $layout::cts(trunk_inset)}]] \
+    -buffer_name clkbuf_trunk_root -net_name clknet_trunk_hub]
+set root_net [[[$block findInst [get_full_name $root]] findITerm Y] getNet]
+set hub [insert_buffer -buffer_cell $layout::cts(root_buffer) -net [$root_net getName] \
+    -location [list $pin_x $hub_y] -buffer_name clkbuf_trunk_hub -net_name clknet_trunk]
+set hub_net [[[$block findInst [get_full_name $hub]] findITerm Y] getNet]
+puts [format "FLOW-CTS core_clk trunk of %.1f um from the pin to the hub, which drives %s" \
+    [expr {$hub_y - $pin_y}] [$hub_net getName]]
+
 # Build the trees
+# The core tree grows below the hub, and each lane tree from its pin inside its receiver's
+# region at the west edge, away from the core trunk. The builder is given the clock sources
+# and not the hub's net, because it leaves the nets behind clock gates of a given net unbuilt.
 clock_tree_synthesis -buf_list $layout::cts(buffers) -root_buf $layout::cts(root_buffer) \
     -max_skew $layout::cts(max_skew) -sink_clustering_size $layout::cts(cluster_size) \
     -sink_clustering_max_diameter $layout::cts(cluster_diameter)
+
+# Put the regions back, with each lane tree's buffers in its receiver's group
+foreach {name boxes members} $lifted {
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    foreach box $boxes {
+        odb::dbBox_create $region {*}$box
+    }
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $members {
+        $group addInst $inst
+    }
+    if {[regexp {^lane_rx(\d)$} $name -> lane]} {
+        set nets [list [$block findNet lane_clk$lane]]
+        while {[llength $nets] > 0} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                    if {[$inst getGroup] eq "NULL"} {
+                        $group addInst $inst
+                    }
+                    lappend nets [[$inst findITerm Y] getNet]
+                }
+            }
+        }
+    }
+}
 
 # Find the late clock arrival at a pin at the slow corner
 proc clock_arrival {pin} {
@@ -127,17 +238,36 @@ foreach {inst pins} $macro_clocks {
         [$inst getName] [join $pins /] $size [$net getName] $gap [llength $registers]]
 }
 
-# Report where each lane tree reaches
+# Report where each lane tree reaches, its buffers and sinks
 for {set lane 0} {$lane < 4} {incr lane} {
     set xs {}
     set ys {}
-    foreach pin [all_registers -clock [get_clocks lane_clk$lane] -clock_pins] {
-        set inst [$block findInst [get_full_name [$pin instance]]]
-        lappend xs [expr {[[$inst getBBox] xMin] / double([$block getDbUnitsPerMicron])}]
-        lappend ys [expr {[[$inst getBBox] yMin] / double([$block getDbUnitsPerMicron])}]
+    set buffers 0
+    set registers 0
+    set nets [list [$block findNet lane_clk$lane]]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set box [$inst getBBox]
+            lappend xs [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
+            lappend ys [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]
+            set output [$inst findITerm [expr {[regexp {^ICG} [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
+            if {[regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+                incr buffers
+                lappend nets [$output getNet]
+            } else {
+                incr registers
+            }
+        }
     }
-    puts [format "FLOW-CTS lane_clk%d reaches %d registers in x %.1f to %.1f, y %.1f to %.1f um" $lane [llength $xs] \
-        [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
+    puts [format "FLOW-CTS lane_clk%d tree of %d buffers and %d sinks in x %.1f to %.1f, y %.1f to %.1f um" \
+        $lane $buffers $registers [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] \
+        [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
 }
 
 # Time the tree with its delays, and repair against it

@@ -143,11 +143,14 @@ namespace eval layout {
     set place(overflow) 0.05
 
     # Clock trees
-    # Skew is bounded below the specification's 80 ps to leave room for routing.
+    # The skew target is the specification's 80 ps, less 10 ps on each side for the macros
+    # hung beside their registers and 10 ps for routing (run 6 went from 21.3 ps at the tree
+    # to 29.4 ps at sign-off), over the late derate: (80 - 20 - 10) / 1.05 = 47 ps.
     set cts(wire_layer) M5
     set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
     set cts(root_buffer) BUFx12f_ASAP7_75t_L
-    set cts(max_skew) 60
+    set cts(max_skew) 47
+    set cts(trunk_inset) 1.0
     set cts(cluster_size) 24
     set cts(cluster_diameter) 40
     set cts(macro_clock_pins) {clk rclk wclk}
