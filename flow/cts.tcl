@@ -116,6 +116,7 @@ clock_tree_synthesis -buf_list $layout::cts(buffers) -root_buf $layout::cts(root
     -sink_clustering_max_diameter $layout::cts(cluster_diameter)
 
 # Put the regions back, with each lane tree's buffers in its receiver's group
+# The trace runs through the clock gates, whose subtrees the builder grows as well.
 foreach {name boxes members} $lifted {
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
@@ -133,11 +134,16 @@ foreach {name boxes members} $lifted {
             set nets [lrange $nets 1 end]
             foreach iterm [$net getITerms] {
                 set inst [$iterm getInst]
-                if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-                    if {[$inst getGroup] eq "NULL"} {
-                        $group addInst $inst
-                    }
-                    lappend nets [[$inst findITerm Y] getNet]
+                set master [[$inst getMaster] getName]
+                if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|ICG)} $master]} {
+                    continue
+                }
+                if {[$inst getGroup] eq "NULL"} {
+                    $group addInst $inst
+                }
+                set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+                if {[$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
                 }
             }
         }
