@@ -979,6 +979,83 @@ Because the lane budgets count from the clock pin, a lane tree with more than
 about 190 ps of insertion delay needs hold buffers on the lane inputs. The
 short trees of the receiver regions keep that number small.
 
+Clock plan
+==========
+
+The sinks of the core tree (its registers and the macros' clock pins) are
+spread over the whole core, and their centroid lies near the middle of the die
+(x = 122.8 um, y = 82.8 um in run 8). The clock pin therefore sits on the south
+edge directly below the centroid. The flow finds the centroid by query once the
+cells are placed and moves ``core_clk`` there before the tree is built. The
+pin carries no data path and placement does not see the clock net, so the move
+leaves the placement as it is. The interface allows any position on the south
+edge, and you find the pin's position in the block's LEF.
+
+A root buffer beside the pin drives a trunk straight north to a hub buffer at
+the centroid, about 83 um, and the core tree is built below the hub. The trunk
+is common to every register, so clock reconvergence credits its delay back and
+it adds nothing to the OCV spread that setup pays. The tree's branches start
+from the centroid rather than from the edge, so they are balanced over the
+shortest reach to the farthest sinks.
+
+The skew target of the tree builder is derived from the specification's limit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Item
+     - Skew (ps)
+   * - Limit at sign-off, registers and macro clock pins, SS with OCV
+     - 80
+   * - Macro clock pins, each hung within 10 ps of its registers' mean
+       arrival, on either side of the registers
+     - −20
+   * - Growth from the tree's estimate to sign-off (21.3 to 29.4 ps in run 6)
+     - −10
+   * - Left for the register tree
+     - 50
+   * - Target, over the late derate of 1.05
+     - 47
+
+Each lane receiver has a region of its own at the west edge. The region is
+20 um wide from the core's west edge and lies in the lane's quarter of the core
+height, lane 0 at the top. It is centred on the mean height of the lane's pins
+and is as tall as its cells need at 45% density, counted before the scan swap
+(20.8 um in run 8). It holds the receiver, both clock sides included, and the
+lane clock's reset synchronizers, all found by instance query. Each lane tree
+is built from its pin inside this region, 100 um and more from the core trunk.
+The tree builder keeps its buffers out of every region, so the flow lifts the
+lane regions while the trees are built and puts them back with each lane
+tree's buffers as members.
+
+Each Gray pointer's source flops and first synchronizer stages, with the
+inverters between them, are placed as a group in a box of 5.4 x 1.62 um in the
+middle of the lane region. A group's bounding box may have a half perimeter of
+at most 10 um. A source flop (``SDFHx1`` in RVT at SS) slows by about 8.7 ps per fF
+of load and a signal wire adds 0.173 fF per um, so two bits whose wires differ
+by 10 um differ by about 15 ps, a tenth of the 150 ps limit on a pointer's bit
+spread.
+
+The floorplan check holds every placed layout to this plan:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Rule
+     - Fails when
+   * - Lane region
+     - the region is missing, leaves the lane's band of the 20 um west strip,
+       does not face the mean height of the lane's pins, or any cell of the
+       receiver lies outside it
+   * - Gray group
+     - a pointer's source flops and first stages are not found in equal
+       numbers, or their bounding box has a half perimeter over 10 um
+   * - Lane tree
+     - any buffer or sink of the lane clock, traced from its pin through
+       buffers and clock gates, lies outside the lane region
+
 Scan
 ====
 
