@@ -283,6 +283,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup
 repair_timing -hold -hold_margin $layout::cts(hold_margin)
+flow_gather_gray
 detailed_placement
 check_placement -verbose -report_file_name $layout::flow(reports)/cts.placement.rpt
 

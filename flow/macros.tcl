@@ -145,7 +145,7 @@ proc lane_cells {lane} {
 }
 
 # Find a Gray pointer's source flops and first synchronizer stages, with the inverters
-# and buffers between them
+# and buffers between them and the gates that their nets drive
 proc gray_cells {lane pointer} {
     set block [ord::get_db_block]
     set sources {}
@@ -178,7 +178,23 @@ proc gray_cells {lane pointer} {
             set net [[$driver findITerm A] getNet]
         }
     }
-    return [lsort -unique [concat $sources $stages $between]]
+
+    # Take in the gates on the bits' nets too, so that every bit's net stays in the box
+    set loads {}
+    foreach cell [concat $sources $between] {
+        foreach iterm [$cell getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            foreach load [[$iterm getNet] getITerms] {
+                set inst [$load getInst]
+                if {[$load isInputSignal] && ![regexp {^(DFF|SDF|ICG)} [[$inst getMaster] getName]]} {
+                    lappend loads $inst
+                }
+            }
+        }
+    }
+    return [lsort -unique [concat $sources $stages $between $loads]]
 }
 
 proc snap {value step} {

@@ -12,6 +12,7 @@ if {$stage eq "global_place"} {
     # Place with timing and routes in view
     global_placement -timing_driven -routability_driven -density $layout::place(density) \
         -overflow $layout::place(overflow)
+    flow_gather_gray
 
     estimate_parasitics -placement
     flow_check_constrained $stage {SI SE}
@@ -27,10 +28,12 @@ flow_open scan_stitch $stage
 # which lengthens some late paths, so setup is repaired once more on the legal placement.
 estimate_parasitics -placement
 repair_design
+flow_gather_gray
 detailed_placement
 improve_placement
 estimate_parasitics -placement
 repair_timing -setup
+flow_gather_gray
 detailed_placement
 check_placement -verbose -report_file_name $layout::flow(reports)/$stage.placement.rpt
 

@@ -18,6 +18,7 @@ if {$stage eq "global_route"} {
     estimate_parasitics -global_routing
     repair_timing -setup
     repair_timing -hold -hold_margin $layout::route(hold_margin)
+    flow_gather_gray
     detailed_placement
     check_placement -verbose -report_file_name $layout::flow(reports)/$stage.placement.rpt
     global_connect

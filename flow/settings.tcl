@@ -98,10 +98,11 @@ namespace eval layout {
     # Each lane receiver takes a region of the west strip, ending short of the macro rows'
     # halo, as tall as its cells need at the lane density. The density is counted before the
     # scan swap, which adds a quarter to each flop, and leaves room for the lane tree.
-    # A Gray box of 100 sites by 6 rows holds 24 scan flops, over twice a pointer's ten.
+    # A Gray box of 100 sites by 8 rows holds a pointer's ten scan flops and the gates on
+    # their nets at about half its area.
     set macros(lane_width) 20.0
     set macros(lane_density) 0.45
-    set macros(gray_box) {5.4 1.62}
+    set macros(gray_box) {5.4 2.16}
 
     set macros(north) {
         u_capture0 fakeram7_256x32
@@ -297,6 +298,40 @@ proc flow_macro_cells {net macro {depth 2}} {
         }
     }
     return [lsort -unique $cells]
+}
+
+# Put the inverters and buffers that repairs placed on a Gray pointer bit into its group
+# Without this, legalizing moves them out of the group's box, and the bit takes a detour.
+proc flow_gather_gray {} {
+    set added 0
+    foreach group [[ord::get_db_block] getGroups] {
+        if {![regexp {^gray_rx\d_} [$group getName]]} {
+            continue
+        }
+        foreach stage [$group getInsts] {
+            if {![string match *sync_stage1* [$stage getName]]} {
+                continue
+            }
+            set net [[$stage findITerm D] getNet]
+            for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+                set driver NULL
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        set driver [$iterm getInst]
+                    }
+                }
+                if {$driver eq "NULL" || ![regexp {^(INV|BUF|HB)} [[$driver getMaster] getName]]} {
+                    break
+                }
+                if {[$driver getGroup] eq "NULL"} {
+                    $group addInst $driver
+                    incr added
+                }
+                set net [[$driver findITerm A] getNet]
+            }
+        }
+    }
+    puts "FLOW-GRAY $added repair cells joined the Gray groups"
 }
 
 # Fail on untimed endpoints, but for the given pins of cells not yet wired
