@@ -1030,12 +1030,13 @@ lane regions while the trees are built and puts them back with each lane
 tree's buffers as members.
 
 Each Gray pointer's source flops and first synchronizer stages, with the
-inverters between them, are placed as a group in a box of 5.4 x 1.62 um in the
-middle of the lane region. A group's bounding box may have a half perimeter of
-at most 10 um. A source flop (``SDFHx1`` in RVT at SS) slows by about 8.7 ps per fF
-of load and a signal wire adds 0.173 fF per um, so two bits whose wires differ
-by 10 um differ by about 15 ps, a tenth of the 150 ps limit on a pointer's bit
-spread.
+inverters between them and the gates that the bits' nets drive, are placed as a
+group in a box of 5.4 x 2.16 um in the middle of the lane region. An inverter
+or buffer that a repair puts on a bit joins the group. The bounding box of a
+pointer's flops may have a half perimeter of at most 10 um. A source flop
+(``SDFHx1`` in RVT at SS) slows by about 8.7 ps per fF of load and a signal
+wire adds 0.173 fF per um, so two bits whose wires differ by 10 um differ by
+about 15 ps, a tenth of the 150 ps limit on a pointer's bit spread.
 
 The floorplan check holds every placed layout to this plan:
 
