@@ -95,6 +95,16 @@ namespace eval layout {
     set macros(pair_gap) 1.08
     set macros(tap_distance) 25
     set macros(mouth_depth) 5.4
+
+    # Each lane receiver takes a region of the west strip, ending short of the macro rows'
+    # halo, as tall as its cells need at the lane density. The density is counted before the
+    # scan swap, which adds a quarter to each flop, and leaves room for the lane tree.
+    # A Gray box of 100 sites by 8 rows holds a pointer's ten scan flops and the gates on
+    # their nets at about half its area.
+    set macros(lane_width) 20.0
+    set macros(lane_density) 0.45
+    set macros(gray_box) {5.4 2.16}
+
     set macros(north) {
         u_capture0 fakeram7_256x32
         u_lms0 fakeregfile_128x64
@@ -135,11 +145,14 @@ namespace eval layout {
     set place(overflow) 0.05
 
     # Clock trees
-    # Skew is bounded below the specification's 80 ps to leave room for routing.
+    # The skew target is the specification's 80 ps, less 10 ps on each side for the macros
+    # hung beside their registers and 10 ps for routing (run 6 went from 21.3 ps at the tree
+    # to 29.4 ps at sign-off), over the late derate: (80 - 20 - 10) / 1.05 = 47 ps.
     set cts(wire_layer) M5
     set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
     set cts(root_buffer) BUFx12f_ASAP7_75t_L
-    set cts(max_skew) 60
+    set cts(max_skew) 47
+    set cts(trunk_inset) 1.0
     set cts(cluster_size) 24
     set cts(cluster_diameter) 40
     set cts(macro_clock_pins) {clk rclk wclk}
@@ -286,6 +299,40 @@ proc flow_macro_cells {net macro {depth 2}} {
         }
     }
     return [lsort -unique $cells]
+}
+
+# Put the inverters and buffers that repairs placed on a Gray pointer bit into its group
+# Without this, legalizing moves them out of the group's box, and the bit takes a detour.
+proc flow_gather_gray {} {
+    set added 0
+    foreach group [[ord::get_db_block] getGroups] {
+        if {![regexp {^gray_rx\d_} [$group getName]]} {
+            continue
+        }
+        foreach stage [$group getInsts] {
+            if {![string match *sync_stage1* [$stage getName]]} {
+                continue
+            }
+            set net [[$stage findITerm D] getNet]
+            for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+                set driver NULL
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        set driver [$iterm getInst]
+                    }
+                }
+                if {$driver eq "NULL" || ![regexp {^(INV|BUF|HB)} [[$driver getMaster] getName]]} {
+                    break
+                }
+                if {[$driver getGroup] eq "NULL"} {
+                    $group addInst $driver
+                    incr added
+                }
+                set net [[$driver findITerm A] getNet]
+            }
+        }
+    }
+    puts "FLOW-GRAY $added repair cells joined the Gray groups"
 }
 
 # Fail on untimed endpoints, but for the given pins of cells not yet wired
