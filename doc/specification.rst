@@ -1081,7 +1081,7 @@ Clock plan
 
 The sinks of the core tree (its registers and the macros' clock pins) are
 spread over the whole core, and their centroid lies near the middle of the die
-(x = 122.8 um, y = 82.8 um in run 8). The clock pin therefore sits on the south
+(x = 122.8 um, y = 82.8 um in run 9). The clock pin therefore sits on the south
 edge directly below the centroid. The flow finds the centroid by query once the
 cells are placed and moves ``core_clk`` there before the tree is built. The
 pin carries no data path and placement does not see the clock net, so the move
@@ -1119,7 +1119,7 @@ Each lane receiver has a region of its own at the west edge. The region is
 20 um wide from the core's west edge and lies in the lane's quarter of the core
 height, lane 0 at the top. It is centred on the mean height of the lane's pins
 and is as tall as its cells need at 45% density, counted before the scan swap
-(20.8 um in run 8). It holds the receiver, both clock sides included, and the
+(20.8 um in run 9). It holds the receiver, both clock sides included, and the
 lane clock's reset synchronizers, all found by instance query. Each lane tree
 is built from its pin inside this region, 100 um and more from the core trunk.
 The tree builder keeps its buffers out of every region, so the flow lifts the

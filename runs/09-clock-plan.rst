@@ -1,7 +1,7 @@
 Clock plan and lane regions
 ===========================
 
-Run 8 changes the floorplan and the clock trees of the layout of run 6, on
+Run 9 changes the floorplan and the clock trees of the layout of run 6, on
 the frozen synthesis of run 7. Attempts a2 and b8 reran the layout flow from
 the macro stage of the copied run-7 build, and the attempts between them
 reran the clock stage and global routing on a2's placement, all with eight
