@@ -74,4 +74,5 @@ record: flow-final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 --record --out $(BUILD)/signoff/$(TOP)
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/signoff $(BUILD)/equiv $(BUILD)/model
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/signoff $(BUILD)/equiv $(BUILD)/equiv-final $(BUILD)/equiv-bad \
+	  $(BUILD)/equiv-bad.v $(BUILD)/model

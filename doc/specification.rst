@@ -823,8 +823,10 @@ on tracks. The core is inset 2.16 um from each edge of the die, which measures
 
 The region table is drawn to scale for this core, with x from the west edge and
 y from the south edge of the core. The flow places the pins and the macros and
-guides the macros' own registers into the channels. Placement is otherwise
-free, and the other regions show where the units belong beside their pins.
+guides the macros' own registers into the channels. Each lane receiver is
+placed in a region of its own at the west edge, with its Gray pointers grouped
+inside it (section Clock plan). Placement is otherwise free, and the other
+regions show where the units belong beside their pins.
 
 .. list-table::
    :header-rows: 1
