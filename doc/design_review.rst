@@ -215,3 +215,186 @@ each of them held and was fixed in the design.
        the synchronizer. Lost words are caught by counting P words between
        markers, and only two mismatches in a row re-latch.
      - test=restart at ±100 ppm, test=backpressure
+
+Hand-off review
+===============
+
+After runs 6 and 7 had passed sign-off, a review of what had landed (RTL,
+bench, interface, constraints, flow, own scripts and run records) worked the
+cases H1 to H16 below through the design by reading; it ran nothing. Each row
+gives the failing case, the fix or the reason for none, and the test or run
+that now covers it. The figures of the final layout come from run 10 (see the
+run table).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 33 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - H1
+     - serious
+     - A register request raised in the first cfg cycles after
+       ``core_rst_n`` falls, or in the first cfg cycle after a three-cycle
+       core reset ends, is forwarded while the cfg side still sees the core
+       up, and then completes with ``reg_rdata`` 0 when the cfg side sees it
+       down, while the core never performs it. The host sees an acknowledged
+       write that was not done.
+     - ``dpd_bridge``: a request that the core has not taken (busy never
+       seen) when it goes down is withdrawn and forwarded again once the core
+       is up; only an access the core had taken ends with the abort. The core
+       stays down 64 cycles after its reset, so the cfg side sees every down
+       level and never takes an earlier reset for one that interrupts a
+       request. The interface states the rule.
+     - test=resets (214 requests swept in cfg-cycle steps across both edges
+       of resets of 3, 14 and 120 core cycles; every write lands once, every
+       read returns the register or the specified abort); the bench no longer
+       accepts a read of 0 near a reset
+   * - H2
+     - serious
+     - Only ``arm`` clears the capture index. A link restart after 50 pairs
+       of a capture goes on at pair 50 and sets capture_done after 78 new
+       pairs, mixing two alignments.
+     - ``dpd_capture`` takes the deskew's realign (restart, loss of
+       alignment, lane reset) and starts an armed capture again at entry 0
+       with the marker pair of the next release.
+     - test=realign (lane restart, lane reset and lost marker in mid-capture,
+       each band; all 256 entries against the model)
+   * - H3
+     - serious
+     - Writes are gated by the synchronized lane reset, so words at the first
+       two lane edges after ``lane_rst_nK`` or ``core_rst_n`` falls are still
+       written, against the interface. A marker there could complete a
+       release while the lane is in reset.
+     - Stopping the write at once would let an asynchronous edge reach the
+       write pointer, so the write side still stops at the third edge. The
+       core now takes the lane reset from the first, asynchronously cleared
+       synchronizer stage and sees it within three core cycles, before such
+       a word can reach the deskew, and empties every lane buffer; the
+       interface states the rule exactly, with its one edge case.
+     - test=lanestart (each lane's marker one and two lane edges after its
+       reset falls: no release, S_BASE and RELEASE_CYCLE unchanged)
+   * - H4
+     - minor
+     - ``release_now`` is not qualified: a COMMAND lane_restart in the cycle
+       all four heads hold markers sends the deskew to FLUSH, no pair is
+       produced and aligned stays 0, yet RELEASE_CYCLE is loaded. The
+       directed test then showed the same for a restart one cycle after a
+       release, which cleared the release pair before it set S_BASE.
+     - RELEASE_CYCLE is latched with S_BASE from the release pair, two cycles
+       after the release, with the release's cycle count, so a restart, lane
+       reset or loss in the release cycle or the one after leaves both. The
+       interface's table of meeting requests has the row.
+     - test=realign (lane 3's marker in quarter-cycle steps around a COMMAND
+       lane_restart and around a lane reset; the overflow case is not
+       produced)
+   * - H5
+     - serious
+     - The bench model took the first lane word at the third lane edge after
+       the release, the interface and RTL at the fifth, and no stimulus put a
+       word on edges 3 to 6.
+     - Model at the fifth edge; markers at edges 4, 5 and 6 after each lane
+       reset and after core resets, with S_BASE, RELEASE_CYCLE and lane_lost
+       checked. R12 now names that run.
+     - test=lanestart
+   * - H6
+     - serious
+     - Every single-lane reset followed a link pause, no lane was reset while
+       the engines adapted, and after a core reset only ``tready`` and
+       ``tvalid`` low were checked.
+     - Each lane is reset with the PHY running and both engines adapting (the
+       model empties the residual FIFOs), and the first carrier transfer and
+       the first register access after each reset are checked at their edge.
+     - test=resets, test=lanestart, test=restart
+   * - H7
+     - minor
+     - mu, RES_ROT, LOOP_DELAY and CTRL were only written with the link
+       stopped, though the interface specifies writes during adaptation.
+     - The model keeps the band's state at every pair boundary inside the
+       access window and keeps those that the bank reads allow.
+     - test=settings (and a copy of the RTL that takes mu only at a swap
+       fails it)
+   * - H8
+     - serious
+     - The register file model returned the old word on a read and a write
+       of one address, which the wrapper declares undefined, so the claim
+       that the LMS schedule never collides was never checked.
+     - The model drives X and raises an error on that collision; the
+       single-port models leave the output unknown after a write.
+     - every bench and gate-level run; ``make check-collision-bad`` shows the
+       error on a forced collision
+   * - H9
+     - minor
+     - Mutants survived the sign-off and review draws.
+     - Better tests where one reaches them (H5, H6 for the reset
+       synchronizer); the rest listed in the bench notes with the reason no
+       short test reaches them.
+     - sign-off mutants (run 10), bench notes
+   * - H10
+     - serious
+     - The clock tree check skipped the macro clock pins, though the
+       specification hangs the eight macros on the core tree: 68.9 ps of
+       skew with them in run 6, not 29.4 ps.
+     - Every sink of each tree is counted, macros included; the
+       specification defines the skew (late arrivals at SS with the late
+       derate, no common-path credit). The 80 ps limit stands.
+     - clock tree check in ``make signoff`` (run 7: 69.0 ps; run 10 in the
+       run table)
+   * - H11
+     - serious
+     - The Gray pointer spread left out the clock skew between the five
+       source flops and between the five first stages.
+     - The report measures each bit's arrival at its first stage against
+       that stage's own capture edge, early and late, at SS and FF. Each
+       pointer's source flops and first stages are placed as a group.
+     - Gray pointer check and the floorplan check's group bound in
+       ``make signoff``; runs/gray_report.rst from run 10
+   * - H12
+     - serious
+     - Power and IR ran at TT, fed along every M7 strap, while the targets
+       stand at SS, 0.63 V.
+     - Both run at SS, fed only at the crossings with an M8 grid that the
+       integration notes assume and derive (pairs every 20 um; 40 um dropped
+       22.8 mV at the register files). The specification states the added
+       macro power and derives the strap pitches; the unfounded first-floorplan
+       claim is removed.
+     - sign-off power and ir (run 8 trials, run 10)
+   * - H13
+     - serious
+     - The lane receivers had no placement region, though the specification
+       relies on each lane tree staying in its strip at the west edge.
+     - Each lane receiver has its own region in the west strip, found by
+       instance query, and the floorplan check fails on any cell outside.
+     - floorplan check (lane regions, Gray groups, lane tree extents),
+       run 9 and run 10
+   * - H14
+     - minor
+     - ``core_clk`` entered in the east half of the south edge, far from the
+       macro rows and the engines, and every tree was built in one call with
+       an underived skew target.
+     - The flow moves ``core_clk`` on the south edge below the centroid of
+       the core tree's sinks, builds the core tree below a root buffer and a
+       hub at the centroid, and derives the skew target (47 ps) from the
+       80 ps limit. The lane trees are built from their pins inside the lane
+       regions, 100 um and more from the trunk. The specification's section
+       Clock plan holds the plan. At global route it gained insertion delay,
+       skew and OCV spread but no setup slack (run 9); it is kept, and run 10
+       gives its routed figures.
+     - run 9 (attempts at CTS and global route against run 6), run 10
+   * - H15
+     - minor
+     - No run record named the worst paths.
+     - ``make report-paths`` lists the ten worst setup endpoints at SS and
+       hold endpoints at FF with start, end, slack and class.
+     - run 10 record
+   * - H16
+     - serious
+     - Equivalence was proved on the placed netlist only, and sign-off's rtl
+       check leaves part of the multipliers to random cycles.
+     - ``make equiv-final`` proves the routed netlist that the views ship,
+       with every compare point proved, and an altered copy must fail.
+     - ``make signoff`` (equiv-final, equiv-final-bad; run 8 on run 7's
+       netlist, run 10)
