@@ -5,6 +5,8 @@ BUILD := build
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 PYTHON ?= python3
+# Extra options of the whole sign-off run, such as --release for a release
+SIGNOFF_FLAGS ?=
 
 # The flow's home, which holds the kit, and the sign-off command's SDC helper, which the constraints
 # source in every session but sign-off's own
@@ -62,7 +64,7 @@ OWN_CHECKS := flow-check check-gray check-gray-bad check-tree check-tree-bad che
 signoff: flow-final
 	@mkdir -p $(BUILD)/signoff
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 --record --out $(BUILD)/signoff/$(TOP) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 --record $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  echo "signoff: running $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
