@@ -5,8 +5,9 @@ BUILD := build
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 PYTHON ?= python3
-# Extra options of the whole sign-off run, such as --release for a release
-SIGNOFF_FLAGS ?=
+# Options of the whole sign-off run: it records its figures in runs/signoff.csv, and a release run
+# (SIGNOFF_FLAGS=--release) compares them with the committed record instead
+SIGNOFF_FLAGS ?= --record
 
 # The flow's home, which holds the kit, and the sign-off command's SDC helper, which the constraints
 # source in every session but sign-off's own
@@ -64,16 +65,18 @@ OWN_CHECKS := flow-check check-gray check-gray-bad check-tree check-tree-bad che
 signoff: flow-final
 	@mkdir -p $(BUILD)/signoff
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 --record $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  echo "signoff: running $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
 
-# Record the main figures of a whole run in runs/signoff.csv
+# Record the main figures in runs/signoff.csv from the checks that make them, ahead of a release run,
+# which compares with the record and may not write it
+RECORD_CHECKS := lock,design,bench,size,placement,slack,power,sdc,constrained,exceptions,goals
 record: flow-final
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 --record --out $(BUILD)/signoff/$(TOP)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 --only $(RECORD_CHECKS) --record --out $(BUILD)/signoff/record
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/signoff $(BUILD)/equiv $(BUILD)/equiv-final $(BUILD)/equiv-bad \
