@@ -130,7 +130,11 @@ $(VIEWS_DIR)/$(TOP).%.exceptions.tsv: $(VIEWS_DIR)/$(TOP).%.sdc ;
 # at the slow corner and hold at the fast one, and compare with sign-off's figures
 VIEWS_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
 VIEWS_READBACK_DIR ?= $(VIEWS_DIR)/readback
-VIEWS_READBACK_TOLERANCE ?= 0.5
+# The resolved file picks each port budget's reference pin in one session with all three corners,
+# and sign-off in a session of each corner, which moved the shift-mode setup of the core group by
+# 1.04 ps on the final layout (every other group within 0.5 ps); the bad cases move by hundreds of ps
+# or raise a message
+VIEWS_READBACK_TOLERANCE ?= 1.5
 VIEWS_READBACK_LIBS_SS ?= $(SLOW_LIBS)
 VIEWS_READBACK_LIBS_FF ?= $(subst _SS_,_FF_,$(SLOW_LIBS))
 VIEWS_READBACK_SPEF_SS ?= $(VIEWS_DIR)/$(TOP)_ss.spef
