@@ -74,7 +74,7 @@ signoff: flow-final
 
 # Record the main figures in runs/signoff.csv from the checks that make them, ahead of a release run,
 # which compares with the record and may not write it
-RECORD_CHECKS := lock,design,bench,size,placement,slack,power,sdc,constrained,exceptions,goals
+RECORD_CHECKS := lock,design,bench,size,placement,routing,slack,power,sdc,constrained,exceptions,goals
 record: flow-final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 --only $(RECORD_CHECKS) --record --out $(BUILD)/signoff/record
 
