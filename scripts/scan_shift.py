@@ -240,6 +240,8 @@ def main():
         command = [
             str(build / "obj" / "scan_shift"), f"+chains={chain_table.resolve()}", f"+seed={args.seed}",
             f"+random_bits={args.random_bits}", "+verilator+rand+reset+2", f"+verilator+seed+{args.seed}",
+            # The shift moves random values through the registers that drive the banks' ports
+            "+no_bank_collision_check",
         ]
         lines = []
         with subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True) as process:
