@@ -223,7 +223,7 @@ After runs 6 and 7 had passed sign-off, a review of what had landed (RTL,
 bench, interface, constraints, flow, own scripts and run records) worked the
 cases H1 to H16 below through the design by reading; it ran nothing. Each row
 gives the failing case, the fix or the reason for none, and the test or run
-that now covers it. The figures of the final layout come from run 10 (see the
+that now covers it. The figures of the final layout come from run 12 (see the
 run table).
 
 .. list-table::
@@ -332,7 +332,7 @@ run table).
      - Better tests where one reaches them (H5, H6 for the reset
        synchronizer); the rest listed in the bench notes with the reason no
        short test reaches them.
-     - sign-off mutants (run 10), bench notes
+     - sign-off mutants (run 12), bench notes
    * - H10
      - serious
      - The clock tree check skipped the macro clock pins, though the
@@ -341,7 +341,7 @@ run table).
      - Every sink of each tree is counted, macros included; the
        specification defines the skew (late arrivals at SS with the late
        derate, no common-path credit). The 80 ps limit stands.
-     - clock tree check in ``make signoff`` (run 7: 69.0 ps; run 10 in the
+     - clock tree check in ``make signoff`` (run 7: 69.0 ps; run 12 in the
        run table)
    * - H11
      - serious
@@ -351,7 +351,7 @@ run table).
        that stage's own capture edge, early and late, at SS and FF. Each
        pointer's source flops and first stages are placed as a group.
      - Gray pointer check and the floorplan check's group bound in
-       ``make signoff``; runs/gray_report.rst from run 10
+       ``make signoff``; runs/gray_report.rst from run 12
    * - H12
      - serious
      - Power and IR ran at TT, fed along every M7 strap, while the targets
@@ -361,7 +361,7 @@ run table).
        22.8 mV at the register files). The specification states the added
        macro power and derives the strap pitches; the unfounded first-floorplan
        claim is removed.
-     - sign-off power and ir (run 8 trials, run 10)
+     - sign-off power and ir (run 8 trials, run 12)
    * - H13
      - serious
      - The lane receivers had no placement region, though the specification
@@ -369,7 +369,7 @@ run table).
      - Each lane receiver has its own region in the west strip, found by
        instance query, and the floorplan check fails on any cell outside.
      - floorplan check (lane regions, Gray groups, lane tree extents),
-       run 9 and run 10
+       run 9 and run 12
    * - H14
      - minor
      - ``core_clk`` entered in the east half of the south edge, far from the
@@ -381,15 +381,15 @@ run table).
        80 ps limit. The lane trees are built from their pins inside the lane
        regions, 100 um and more from the trunk. The specification's section
        Clock plan holds the plan. At global route it gained insertion delay,
-       skew and OCV spread but no setup slack (run 9); it is kept, and run 10
+       skew and OCV spread but no setup slack (run 9); it is kept, and run 12
        gives its routed figures.
-     - run 9 (attempts at CTS and global route against run 6), run 10
+     - run 9 (attempts at CTS and global route against run 6), run 12
    * - H15
      - minor
      - No run record named the worst paths.
      - ``make report-paths`` lists the ten worst setup endpoints at SS and
        hold endpoints at FF with start, end, slack and class.
-     - run 10 record
+     - record of runs 10 to 12 (``runs/10-release.rst``)
    * - H16
      - serious
      - Equivalence was proved on the placed netlist only, and sign-off's rtl
@@ -397,4 +397,4 @@ run table).
      - ``make equiv-final`` proves the routed netlist that the views ship,
        with every compare point proved, and an altered copy must fail.
      - ``make signoff`` (equiv-final, equiv-final-bad; run 8 on run 7's
-       netlist, run 10)
+       netlist, run 12)

@@ -15,6 +15,11 @@ Run  Commit               Stage reached     WNS (ps)  TNS (ps)  Hold (ps) Overfl
 5    f7009e2              whole sign-off    +35.6     0         +9.2      0          0     107,621       16,924 (cells)
 6    6ecaf49              whole sign-off    +18.7     0         +9.9      0          0     108,211       16,936 (cells)
 7    85a92f3              whole sign-off    +18.7     0         +9.9      0          0     108,211       16,936 (cells)
+8    run 7's layout       power, ir, equiv  n/a       n/a       n/a       n/a        n/a   n/a           n/a
+9    attempts, wt 790ef70 global route      +9.3      0         +9.3      2 cells    n/a   n/a           n/a
+10   4e80373              record            +29.2     0         +6.2      0          n/a   108,326       16,963 (cells)
+11   b93d3b8              whole sign-off    +29.2     0         +6.2      0          0     108,326       16,963 (cells)
+12   5ecf353              release sign-off  +29.2     0         +6.2     0          0     108,326       16,963 (cells)
 ==== ==================== ================= ========= ========= ========= ========== ===== ============= ===============
 
 Runs 3, 5, 6 and 7 give sign-off's figures; run 3 was partial
@@ -22,9 +27,19 @@ Runs 3, 5, 6 and 7 give sign-off's figures; run 3 was partial
 ``make signoff``, and run 7 the whole ``signoff run`` after a bench change.
 Runs 6 and 7 ended with SIGNOFF PASS.
 Run 4 gives the flow's own figures, and its crossing check passed in
-sign-off. Records: ``01-first-synthesis.rst``, ``02-first-placement.rst``,
+sign-off. Run 8 ran sign-off's power and ir checks at SS on run 7's layout
+with the top's M8 feed, and proved run 7's routed netlist equal to the RTL.
+Run 9 holds the clock plan's attempts at the clock stage and global route, on
+run 7's synthesis (the figures of its final attempt b8, from the flow's own
+timing). Runs 10 to 12 share the final layout: run 10 recorded its figures
+(``make record`` and the routing check), run 11 was the first release run and
+failed only gatesim, on a check of the macro model that fired before the
+reset, and run 12 is the release run of version 1.0. Records:
+``01-first-synthesis.rst``, ``02-first-placement.rst``,
 ``03-first-signoff.rst``, ``04-reset-and-crossings.rst``,
-``05-whole-signoff.rst``, ``06-signoff-pass.rst`` and ``07-review-draws.rst``.
+``05-whole-signoff.rst``, ``06-signoff-pass.rst``, ``07-review-draws.rst``,
+``08-power-equiv.rst``, ``09-clock-plan.rst``, ``10-release.rst`` and
+``release-1.0.rst``.
 
 RTL freeze
 ----------
@@ -34,6 +49,10 @@ a die of 243.00 x 164.16 um (39,890.9 um2), with a core of 238.68 x 159.84 um
 at a starting utilization of 52.0%. An RTL change from here on needs a reason
 from a report, a review or a failing test.
 
-The layout picture ``keflavik_dpd.png`` is ``build/flow/final.png`` of run 6
+The RTL freeze held until the hand-off review, which found four RTL faults
+(cases H1 to H4 of the design review); they were fixed with directed tests
+that fail on the frozen RTL, and the outline did not change.
+
+The layout picture ``keflavik_dpd.png`` is ``build/flow/final.png`` of run 12
 (``make build/flow/final.png``), reduced to 800 pixels and 32 colours with
 ImageMagick's ``convert``.
