@@ -19,7 +19,7 @@ Run  Commit               Stage reached     WNS (ps)  TNS (ps)  Hold (ps) Overfl
 9    attempts, wt 790ef70 global route      +9.3      0         +9.3      2 cells    n/a   n/a           n/a
 10   4e80373              record            +29.2     0         +6.2      0          n/a   108,326       16,963 (cells)
 11   b93d3b8              whole sign-off    +29.2     0         +6.2      0          0     108,326       16,963 (cells)
-12   5ecf353              release sign-off  +29.2     0         +6.2     0          0     108,326       16,963 (cells)
+12   5ecf353              release sign-off  +29.2     0         +6.2      0          0     108,326       16,963 (cells)
 ==== ==================== ================= ========= ========= ========= ========== ===== ============= ===============
 
 Runs 3, 5, 6 and 7 give sign-off's figures; run 3 was partial
