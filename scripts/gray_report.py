@@ -120,7 +120,7 @@ def judge(bits, options):
                 if spreads[analysis] is not None and spreads[analysis] > options.max_spread:
                     violations.append(f"{name} {analysis} arrivals spread over {spreads[analysis]:.1f} ps, "
                                       f"over {options.max_spread:g} ps")
-                arrival_rows.append([name if analysis == "early" else "", analysis,
+                arrival_rows.append([name, analysis,
                                      *["missing" if record is None else f"{record[analysis]:.1f}"
                                        for record in records],
                                      "missing" if spreads[analysis] is None else f"{spreads[analysis]:.1f}"])
