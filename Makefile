@@ -29,14 +29,16 @@ include mk/model.mk
 include mk/sim.mk
 include mk/checks.mk
 include mk/views.mk
+include mk/docs.mk
 
 .PHONY: all test test-model bench mutants early place signoff record clean
 
 # Layout, database and hand-off views
 all: flow-final views
 
-# Continuous integration: model self-test, bench, coverage, mutants, placement, equivalence, early sign-off
-test: test-model bench place flow-check equiv early
+# Continuous integration: documentation, model self-test, bench, coverage, mutants, placement, equivalence,
+# early sign-off
+test: doc-check test-model bench place flow-check equiv early
 	@echo "test: all stages passed"
 
 test-model:
