@@ -1,7 +1,9 @@
 Keflavik-DPD release 1.0
 ========================
 
-Release 1.0 is commit 5ecf353, tagged ``v1.0``. It is signed off by run 12:
+Release 1.0 is commit 5ecf353. The repository holds no tag for it, and you
+make the tag from the commit with ``git tag -a v1.0 5ecf353``. It is signed
+off by run 12:
 ``make signoff SIGNOFF_FLAGS=--release`` on that commit, which built the
 layout from the committed files, ran ``signoff run signoff/keflavik_dpd.toml
 --release`` and then every project check. It ended with SIGNOFF PASS and every project check passed (make exit 0). The figures of run 12 and
