@@ -96,12 +96,12 @@ FLOW-TIMING figures.
 Figure                              Run 7   a2      c       d       b4      b8
 =================================== ======= ======= ======= ======= ======= =======
 ``core_clk`` pin, x (um)            173.6   173.6   173.6   122.8   122.8   122.8
-Core latest register (ps)           316.2   308.9   307.8   293.0   299.3   290.2
 Core skew (ps)                      29.3    31.3    29.1    29.9    25.1    26.5
+Core latest register (ps)           316.2   308.9   307.8   293.0   299.3   290.2
 Core OCV spread (ps)                69.9    72.3    71.1    70.5    64.1    65.8
 Core skew with macro pins (ps)      80.6    84.6    85.1    85.8    81.9    86.6
-Lane latest register (ps)           144-164 175-193 164-176 164-176 149-160 148-159
 Lane skew (ps)                      4-5     18      19-24   20-24   6-8     7-12
+Lane latest register (ps)           144-164 175-193 164-176 164-176 149-160 148-159
 Gray spread, worst pointer (ps)     14.6                            39.1    17.2
 Setup at the clock stage (ps)       +16.2   +16.1   +14.6   -0.5    +14.7   +10.7
 Setup at global route (ps)          +9.4    +18.7   +16.2   +12.7   +15.8   +9.3
@@ -133,12 +133,12 @@ reports on b4's routed layout, with extracted parasitics at SS:
 =================================== ============ ============
 Figure                              Run 6        b4
 =================================== ============ ============
-Core insertion delay                289.1 ps     278.0 ps
 Core skew                           29.4 ps      23.1 ps
+Core insertion delay                289.1 ps     278.0 ps
 Core OCV spread                     67.1 ps      61.5 ps
 Core skew with macro pins           68.9 ps      68.9 ps
-Lane insertion delay                136 to 154   138 to 153
 Lane skew                           4.1 to 5.4   5.3 to 8.5
+Lane insertion delay                136 to 154   138 to 153
 Gray spread, worst pointer          13.4 ps      40.6 ps
 =================================== ============ ============
 

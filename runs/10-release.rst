@@ -42,9 +42,9 @@ Setup slack, func SS            +18.7 ps          +29.2 ps
 Hold slack, func FF             +9.9 ps           +6.2 ps
 Setup slack, shift SS           +434.8 ps         +428.2 ps
 Hold slack, shift FF            +9.9 ps           +6.2 ps
-Core tree insertion, skew       289.1, 69.0 ps    75.5 ps, 275.4 ps
+Core tree skew, insertion       69.0, 289.1 ps    75.5, 275.4 ps
                                 (macros counted)
-Lane trees insertion, skew      153.7, 5.4 ps     10.5 ps, 151.6 ps at most
+Lane trees skew, insertion      5.4, 153.7 ps     10.5, 151.6 ps at most
 Gray pointers, delay and spread 129.9, 13.3 ps    137.9, 20.7 ps
 Placed cells                    108,211           108,326 placed, 96,468 synthesized
 Power, workload                 108.5 mW at TT    100.6 mW at SS
