@@ -97,4 +97,5 @@ Not judged by these runs: the DRC deck ran on a sample of 85 of the 425
 windows (the default draw), the macros have typical views only, so their
 paths, power and drop are estimates, the macros are empty cells in the GDS,
 and LVS traces metal and vias to the cells' pins without device extraction,
-because the kit has no LVS deck.
+because the kit has no LVS deck. Antenna checking did not apply, because the
+kit has no antenna rules.
