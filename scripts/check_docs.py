@@ -46,7 +46,9 @@ def check(path, publish_doctree):
 def main():
     options = parse_options()
 
-    # A check that cannot parse must fail, so a missing package or file ends with status 2.
+    # Load docutils and list the files
+    # A check that cannot parse must fail, so a missing package or file ends with status 2, which the
+    # bad case does not take for a fault found.
     try:
         from docutils.core import publish_doctree
         import docutils
@@ -61,6 +63,7 @@ def main():
     count = f"{len(files)} file" + ("s" if len(files) > 1 else "")
     print(f"docs: parsing {count} with docutils {docutils.__version__}, warnings counted as faults")
 
+    # Parse each file and print its messages
     faulty = 0
     for path in files:
         try:
