@@ -52,6 +52,9 @@ $(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES)
 LAYOUT_EXE ?= $(shell command -v $(LAYOUT))
 LAYOUT_RUN ?= $(LAYOUT) -no_init -no_splash -exit -threads $(THREADS)
 FLOW_TOOL_VARS ?= OPENROAD_EXE=$(LAYOUT_EXE) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST))
+# The layout tool's own commands, as flow_* procedures that the flow's settings source
+FLOW_HOOKS ?= $(abspath tools/layout_hooks.tcl)
+export FLOW_HOOKS
 
 # Simulation
 # $(call simulate,FILE_LIST,TOP,SEED) compiles and runs a testbench in four states
