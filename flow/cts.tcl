@@ -111,8 +111,8 @@ puts [format "FLOW-CTS core_clk trunk of %.1f um from the pin to the hub, which 
 # The core tree grows below the hub, and each lane tree from its pin inside its receiver's
 # region at the west edge, away from the core trunk. The builder is given the clock sources
 # and not the hub's net, because it leaves the nets behind clock gates of a given net unbuilt.
-clock_tree_synthesis -buf_list $layout::cts(buffers) -root_buf $layout::cts(root_buffer) \
-    -max_skew $layout::cts(max_skew) -sink_clustering_size $layout::cts(cluster_size) \
+flow_build_clock_trees $layout::cts(max_skew) -buf_list $layout::cts(buffers) \
+    -root_buf $layout::cts(root_buffer) -sink_clustering_size $layout::cts(cluster_size) \
     -sink_clustering_max_diameter $layout::cts(cluster_diameter)
 
 # Put the regions back, with each lane tree's buffers in its receiver's group

@@ -13,7 +13,7 @@ if {[llength $scripts] == 0} {
     exit
 }
 
-set_extraction_rules_file $layout::flow(platform)/rcx_patterns.rules
+flow_extraction_rules $layout::flow(platform)/rcx_patterns.rules
 remove_fillers
 global_route -start_incremental
 foreach script $scripts {
@@ -33,13 +33,13 @@ filler_placement $layout::route(fillers)
 global_connect
 flow_check_supplies
 check_placement -verbose -report_file_name $layout::flow(reports)/eco.placement.rpt
-set faults [check_wiring]
+set faults [flow_count_wiring_faults]
 if {$faults > 0} {
     flow_fail "$faults wiring faults"
 }
 drt::check_drc -output_file $layout::flow(reports)/eco.check_drc.rpt
 
-extract_parasitics -for_timing
+flow_extract_for_timing
 flow_check_constrained eco
 flow_report_timing eco {max min}
 

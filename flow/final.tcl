@@ -2,7 +2,7 @@
 source [file dirname [info script]]/settings.tcl
 
 flow_open eco final {slow fast} 1
-set_extraction_rules_file $layout::flow(platform)/rcx_patterns.rules
+flow_extraction_rules $layout::flow(platform)/rcx_patterns.rules
 
 set results $layout::flow(results)
 set top $layout::flow(top)

@@ -21,9 +21,8 @@ flow_read_sdc $layout::flow(reports)/floorplan.sdc.log
 if {$layout::floorplan(rows) % 8 != 0} {
     flow_fail "the core needs a multiple of 8 rows to end on the M4 track grid"
 }
-initialize_floorplan -site $layout::flow(site) \
-    -rows $layout::floorplan(rows) -sites $layout::floorplan(sites) \
-    -core_space $layout::floorplan(core_space)
+flow_initialize_floorplan $layout::flow(site) $layout::floorplan(rows) $layout::floorplan(sites) \
+    $layout::floorplan(core_space)
 source $layout::flow(tracks)
 
 set block [ord::get_db_block]

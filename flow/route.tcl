@@ -34,7 +34,7 @@ if {$stage eq "global_route"} {
 
 flow_open global_route $stage {slow fast} 1
 set_adjustments
-set_extraction_rules_file $layout::flow(platform)/rcx_patterns.rules
+flow_extraction_rules $layout::flow(platform)/rcx_patterns.rules
 
 # Route in detail
 lassign [split $layout::flow(signal_layers) -] bottom top
@@ -42,7 +42,7 @@ detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
     -output_drc $layout::flow(reports)/route.drc.rpt
 
 # Repair on extracted wires
-repair_routed_timing -hold_margin $layout::route(hold_margin)
+flow_repair_routed $layout::route(hold_margin)
 
 # Fill the rows
 filler_placement $layout::route(fillers)
@@ -51,7 +51,7 @@ flow_check_supplies
 check_placement -verbose -report_file_name $layout::flow(reports)/$stage.placement.rpt
 
 # Check the wires
-set faults [check_wiring]
+set faults [flow_count_wiring_faults]
 if {$faults > 0} {
     flow_fail "$faults wiring faults"
 }
@@ -60,7 +60,7 @@ set antennas [check_antennas -report_file $layout::flow(reports)/route.antenna.r
 puts "FLOW-ROUTE $antennas antenna violations"
 
 # Report timing on extracted wires
-extract_parasitics -for_timing
+flow_extract_for_timing
 flow_check_constrained $stage
 flow_report_timing $stage {max min}
 report_clock_skew > $layout::flow(reports)/route.skew.rpt

@@ -196,7 +196,7 @@ proc flow_read_sdc {log} {
     set unmatched {}
     set file [open $log]
     foreach line [split [read $file] \n] {
-        if {[regexp {not found|does nothing|match(es|ed)? nothing} $line]} {
+        if {[flow_unmatched_constraint $line]} {
             lappend unmatched $line
         }
     }
@@ -387,4 +387,11 @@ proc flow_report_timing {stage {delays max}} {
     }
     close $file
     report_design_area
+}
+
+# Layout tool's own commands
+# make names their file in FLOW_HOOKS. Its flow_* procedures enter each stage's fingerprint like
+# those above, so a change there runs the stages again.
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+    source $::env(FLOW_HOOKS)
 }

@@ -76,7 +76,7 @@ foreach output $outputs {
     set arrivals {}
     set clock ""
     foreach corner $corners {
-        set path [lindex [find_timing_paths -path_delay max -to $object -corner $corner -sort_by_slack] 0]
+        set path [lindex [find_timing_paths -path_delay max -to $object -scenes $corner -sort_by_slack] 0]
         if {$path eq ""} {
             lappend arrivals ""
             continue

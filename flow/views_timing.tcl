@@ -59,7 +59,7 @@ foreach delay {max min} check {setup hold} {
 }
 
 # Write the model
-write_timing_model -corner $corner -library_name ${top}_$corner -cell_name $top $views/${top}_$corner.lib
+write_timing_model -scene $corner -library_name ${top}_$corner -cell_name $top $views/${top}_$corner.lib
 puts "VIEWS-LIB ${top}_$corner.lib written"
 
 puts "VIEWS-DONE timing_$corner"
