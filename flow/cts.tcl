@@ -5,7 +5,7 @@ flow_open detail_place cts {slow fast}
 
 set block [ord::get_db_block]
 
-# Estimate clock wires on M5, where the trees are routed
+# Estimate clock wires on M5
 set_wire_rc -clock -layer $layout::cts(wire_layer)
 
 set dbu [$block getDbUnitsPerMicron]
@@ -17,7 +17,7 @@ proc centre {inst} {
     return [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
 }
 
-# Find the centroid of the core clock's sinks, registers and macros alike
+# Find the core sinks' centroid
 set sinks [dict create]
 foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
     set inst [$block findInst [get_full_name [$pin instance]]]
@@ -38,9 +38,8 @@ set sinks [dict size $sinks]
 set hub_x [expr {$sum_x / $sinks}]
 set hub_y [expr {$sum_y / $sinks}]
 
-# Move core_clk onto the south edge below the centroid
-# The pin carries no data, and placement never saw the clock net, so the move leaves the
-# placement as it is. The pin keeps its layer and shape.
+# Move core_clk below the centroid
+# The pin can move after placement because it carries no data and placement never saw the clock net.
 set port [$block findBTerm core_clk]
 set shape [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
 set layer [[$shape getTechLayer] getName]
@@ -54,8 +53,8 @@ puts [format "FLOW-CTS core_clk pin from x %.3f to %.3f um, below the centroid o
     $old_x $pin_x $sinks $hub_x $hub_y]
 
 # Take the macros off the clock nets
-# The tree builder would put the macros on a tree of their own, clocked well before their
-# registers. Their clock pins are hung on the register tree once it is built.
+# The tree builder would give the macros a tree of their own, clocked well before their
+# registers, so their clock pins are hung on the register tree after it is built.
 set macro_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -73,9 +72,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Lift the lane and Gray regions while the trees are built
-# The tree builder keeps its buffers out of every region, so the lane trees would ring their
-# receivers. The regions come back once the trees stand, each lane tree in its receiver's group.
+# Lift the lane and Gray regions
+# The tree builder keeps its buffers out of every region, so the lane trees would ring their receivers.
 set lifted {}
 foreach region [$block getRegions] {
     set name [$region getName]
@@ -92,11 +90,9 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 
-# Lay the core trunk from the pin to the centroid
-# A root buffer at the pin drives the trunk straight north to a hub buffer at the centroid,
-# from which the tree is built. The trunk is common to every register, so its delay costs no
-# OCV spread, and the branches below the hub are as short as the sinks allow. The hub goes
-# in after the root and takes over the root's output net, which is therefore named for the hub.
+# Lay the core trunk
+# The trunk is common to every register, so its delay adds no OCV spread. The hub goes in after
+# the root and takes over the root's output net, which is therefore named for the hub.
 set root [insert_buffer -buffer_cell $layout::cts(root_buffer) -net core_clk \
     -location [list $pin_x [expr {$pin_y + $layout::cts(trunk_inset)}]] \
     -buffer_name clkbuf_trunk_root -net_name clknet_trunk_hub]
@@ -108,15 +104,13 @@ puts [format "FLOW-CTS core_clk trunk of %.1f um from the pin to the hub, which 
     [expr {$hub_y - $pin_y}] [$hub_net getName]]
 
 # Build the trees
-# The core tree grows below the hub, and each lane tree from its pin inside its receiver's
-# region at the west edge, away from the core trunk. The builder is given the clock sources
-# and not the hub's net, because it leaves the nets behind clock gates of a given net unbuilt.
+# The builder gets the clock sources, not the hub's net, because it leaves the nets behind the
+# clock gates of a given net unbuilt.
 flow_build_clock_trees $layout::cts(max_skew) -buf_list $layout::cts(buffers) \
     -root_buf $layout::cts(root_buffer) -sink_clustering_size $layout::cts(cluster_size) \
     -sink_clustering_max_diameter $layout::cts(cluster_diameter)
 
-# Put the regions back, with each lane tree's buffers in its receiver's group
-# The trace runs through the clock gates, whose subtrees the builder grows as well.
+# Restore the regions and groups
 foreach {name boxes members} $lifted {
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
@@ -150,7 +144,7 @@ foreach {name boxes members} $lifted {
     }
 }
 
-# Find the late clock arrival at a pin at the slow corner
+# Get the late clock arrival
 proc clock_arrival {pin} {
     with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
     if {![regexp {\^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
@@ -159,9 +153,8 @@ proc clock_arrival {pin} {
     return $late
 }
 
-# Hang each macro on the tree beside its own registers
-# A macro clock pin loads as much as 60 flops, so it gets a buffer of its own. The buffer is
-# sized and driven from the ancestor of its registers' leaf that give the macro their arrival.
+# Hang each macro beside its registers
+# A macro clock pin loads as much as 60 flops, so it gets a buffer of its own.
 foreach {inst pins} $macro_clocks {
     set leaves {}
     foreach iterm [$inst getITerms] {
@@ -184,7 +177,7 @@ foreach {inst pins} $macro_clocks {
     }
     set leaf [$block findNet $leaf_name]
 
-    # Collect the ancestors of the leaf, nearest first
+    # Collect the leaf's ancestors
     set ancestors {}
     set net $leaf
     while {[llength $ancestors] < 3} {
@@ -217,7 +210,7 @@ foreach {inst pins} $macro_clocks {
         -buffer_name clkbuf_macro_$name -net_name clknet_macro_$name]
     set input [[$block findInst [get_full_name $buffer]] findITerm A]
 
-    # Try each ancestor and buffer size, and keep the pair nearest the registers' arrival
+    # Match the registers' arrival
     set target 0.0
     foreach register $registers {
         set target [expr {$target + [clock_arrival $register]}]
@@ -244,7 +237,7 @@ foreach {inst pins} $macro_clocks {
         [$inst getName] [join $pins /] $size [$net getName] $gap [llength $registers]]
 }
 
-# Report where each lane tree reaches, its buffers and sinks
+# Report the lane trees
 for {set lane 0} {$lane < 4} {incr lane} {
     set xs {}
     set ys {}
@@ -276,7 +269,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
         [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
 }
 
-# Time the tree with its delays, and repair against it
+# Repair against the built trees
 set ::clock_tree_built 1
 flow_read_sdc $layout::flow(reports)/cts.built.sdc.log
 set_propagated_clock [all_clocks]
@@ -290,7 +283,7 @@ check_placement -verbose -report_file_name $layout::flow(reports)/cts.placement.
 global_connect
 flow_check_supplies
 
-# Report the trees and the timing at both corners
+# Report trees and timing
 estimate_parasitics -placement
 report_cts -out_file $layout::flow(reports)/cts.tree.rpt
 report_clock_skew > $layout::flow(reports)/cts.skew.rpt
