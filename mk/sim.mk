@@ -11,7 +11,7 @@ SCAN_CHAINS ?= $(FLOW_DIR)/$(SCAN_STAGE).chains.tsv
 SCAN_SEED ?= 1
 SCAN_SWAP ?= 16 20
 scan_shift = $(PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) --build $(SIM_DIR)/scan/model \
-	--seed $(SCAN_SEED) --threads $(THREADS)
+	--verilate "$(SIM_VERILATE)" --seed $(SCAN_SEED) --threads $(THREADS)
 
 # Four-state run of the RTL through reset and a register access
 XCHECK_DIR ?= $(SIM_DIR)/xcheck

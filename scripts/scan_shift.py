@@ -5,6 +5,7 @@ import argparse
 import fcntl
 import os
 import re
+import shlex
 import subprocess
 import sys
 import time
@@ -178,7 +179,7 @@ def main():
     parser.add_argument("--out", default="build/sims/scan", help="folder for the chain table and the log")
     parser.add_argument("--build", default="build/sims/scan/model", help="folder for the model and its copies")
     parser.add_argument("--kit", help="the kit's cell models, by default under $FLOW_HOME, which make sets")
-    parser.add_argument("--verilator", default="verilator")
+    parser.add_argument("--verilate", required=True, help="the simulator's command that takes Verilator's options")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--random-bits", type=int, default=2048)
@@ -219,19 +220,19 @@ def main():
         fcntl.flock(lock, fcntl.LOCK_EX)
         models = cell_models(Path(args.kit), flavours, build)
         command = [
-            args.verilator, "--binary", "--timing", "-j", str(args.threads),
+            *shlex.split(args.verilate), "--binary", "--timing", "-j", str(args.threads),
             "--x-initial", "unique", "--x-assign", "unique", "--timescale", "1ns/1ps",
             "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN", "-Wno-MULTIDRIVEN",
             "--top-module", "scan_shift_tb", f"-GCHAINS={chains}",
             "-Mdir", str(build / "obj"), "-o", "scan_shift",
             str(HARNESS), str(Path(args.netlist).resolve()), *map(str, models),
         ]
-        log(f"building with Verilator in {build / 'obj'}, log in {build / 'verilator.log'}")
+        log(f"building with the simulator in {build / 'obj'}, log in {build / 'verilate.log'}")
         built = time.monotonic()
-        with open(build / "verilator.log", "w") as output:
+        with open(build / "verilate.log", "w") as output:
             status = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT).returncode
         if status != 0:
-            print((build / "verilator.log").read_text()[-4000:])
+            print((build / "verilate.log").read_text()[-4000:])
             fail(f"the build stopped with exit code {status}")
         log(f"built in {time.monotonic() - built:.0f} s")
 
