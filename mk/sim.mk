@@ -31,63 +31,23 @@ check-scan: $(SCAN_NETLIST) $(SCAN_CHAINS)
 
 # The shift must fail where two chains trade their lengths in the listing.
 check-scan-bad: $(SCAN_NETLIST) $(SCAN_CHAINS)
-	@echo "scan: swapping chains $(word 1,$(SCAN_SWAP)) and $(word 2,$(SCAN_SWAP)) in a copy of $(SCAN_CHAINS)"
-	@mkdir -p $(SIM_DIR)/scan-bad
-	@awk 'BEGIN { FS = OFS = "\t" } \
-	  $$1 == "$(word 1,$(SCAN_SWAP))" { $$1 = "$(word 2,$(SCAN_SWAP))"; print; next } \
-	  $$1 == "$(word 2,$(SCAN_SWAP))" { $$1 = "$(word 1,$(SCAN_SWAP))" } { print }' \
-	  $(SCAN_CHAINS) > $(SIM_DIR)/scan-bad/chains.tsv
-	@$(scan_shift) --chains $(SIM_DIR)/scan-bad/chains.tsv --out $(SIM_DIR)/scan-bad \
-	  > $(SIM_DIR)/scan-bad/run.log 2>&1; status=$$?; \
-	  cat $(SIM_DIR)/scan-bad/run.log; \
-	  if [ $$status -eq 0 ]; then echo "scan: the swapped listing passed"; exit 1; fi; \
-	  failed=$$(grep -E '^scan: chain [0-9]+: .*FAIL$$' $(SIM_DIR)/scan-bad/run.log | sed -E 's/^scan: chain ([0-9]+):.*/\1/' | sort -n | xargs); \
-	  expected=$$(printf '%s\n' $(SCAN_SWAP) | sort -n | xargs); \
-	  if [ "$$failed" != "$$expected" ]; then \
-	    echo "scan: chains '$$failed' failed, expected exactly '$$expected'"; exit 1; fi
-	@echo "scan: the swapped listing failed as expected"
+	@scripts/scan_shift_bad.sh $(SCAN_CHAINS) $(SIM_DIR)/scan-bad $(word 1,$(SCAN_SWAP)) $(word 2,$(SCAN_SWAP)) \
+	  $(scan_shift)
 
 check-xstate:
-	@mkdir -p $(XCHECK_DIR)
-	@printf '%s\n' $(abspath $(XCHECK_FILES)) > $(XCHECK_DIR)/files.f
-	@echo "xcheck: simulating the RTL in four states, log in $(XCHECK_DIR)/xcheck.log"
-	@cd $(XCHECK_DIR) && $(call simulate,files.f,xcheck_tb,$(XCHECK_SEED)) > xcheck.log 2>&1; status=$$?; \
-	  cat xcheck.log; \
-	  if [ $$status -ne 0 ] || ! grep -q '^xcheck: PASS$$' xcheck.log; then \
-	    echo "xcheck: failed with exit code $$status"; exit 1; fi
+	@mkdir -p $(XCHECK_DIR) && printf '%s\n' $(abspath $(XCHECK_FILES)) > $(XCHECK_DIR)/files.f
+	@scripts/xcheck.sh $(XCHECK_DIR) - $(call simulate,files.f,xcheck_tb,$(XCHECK_SEED))
 
 # The check must fail when one reset is never applied.
 check-xstate-bad:
-	@mkdir -p $(XCHECK_DIR)-bad
-	@printf '%s\n' $(abspath $(XCHECK_FILES)) > $(XCHECK_DIR)-bad/files.f
-	@echo "xcheck: simulating the RTL with $(XCHECK_SKIP) never applied"
-	@cd $(XCHECK_DIR)-bad && $(call simulate,files.f,xcheck_tb,$(XCHECK_SEED)) +skip_reset=$(XCHECK_SKIP) \
-	  > xcheck.log 2>&1; status=$$?; \
-	  cat xcheck.log; \
-	  if [ $$status -eq 0 ]; then echo "xcheck: the run without $(XCHECK_SKIP) passed"; exit 1; fi; \
-	  if ! grep -q '^xcheck: FAIL$$' xcheck.log || ! grep -qE '^xcheck: [a-z_0-9]+ is [xz]' xcheck.log; then \
-	    echo "xcheck: the run without $(XCHECK_SKIP) stopped without reporting an unknown output"; exit 1; fi
-	@echo "xcheck: the run without $(XCHECK_SKIP) failed as expected"
+	@mkdir -p $(XCHECK_DIR)-bad && printf '%s\n' $(abspath $(XCHECK_FILES)) > $(XCHECK_DIR)-bad/files.f
+	@scripts/xcheck.sh $(XCHECK_DIR)-bad $(XCHECK_SKIP) $(call simulate,files.f,xcheck_tb,$(XCHECK_SEED))
 
 check-collision:
-	@mkdir -p $(COLLISION_DIR)
-	@printf '%s\n' $(abspath $(COLLISION_FILES)) > $(COLLISION_DIR)/files.f
-	@echo "collision: accesses of the bank model that never meet, log in $(COLLISION_DIR)/good.log"
-	@cd $(COLLISION_DIR) && $(call simulate,files.f,regfile_collision_tb,1) > good.log 2>&1; status=$$?; \
-	  cat good.log; \
-	  if [ $$status -ne 0 ] || ! grep -q '^collision: PASS$$' good.log || grep -q 'read and write of address' good.log; then \
-	    echo "collision: the accesses that never meet failed with exit code $$status"; exit 1; fi
+	@mkdir -p $(COLLISION_DIR) && printf '%s\n' $(abspath $(COLLISION_FILES)) > $(COLLISION_DIR)/files.f
+	@scripts/collision_check.sh $(COLLISION_DIR) apart $(call simulate,files.f,regfile_collision_tb,1)
 
 # The model must fail the run on a read and a write of one word at the same edge.
 check-collision-bad:
-	@mkdir -p $(COLLISION_DIR)
-	@printf '%s\n' $(abspath $(COLLISION_FILES)) > $(COLLISION_DIR)/files.f
-	@echo "collision: reading and writing one word of the bank model at the same edge"
-	@cd $(COLLISION_DIR) && $(call simulate,files.f,regfile_collision_tb,1) +collide=1 > bad.log 2>&1; status=$$?; \
-	  cat bad.log; \
-	  if [ $$status -eq 0 ]; then echo "collision: the colliding access passed"; exit 1; fi; \
-	  if ! grep -qE 'read and write of address 5 at the same edge, [0-9]+' bad.log; then \
-	    echo "collision: the run failed without naming the address and time"; exit 1; fi; \
-	  if ! grep -q '^collision: the colliding read returned an unknown word$$' bad.log; then \
-	    echo "collision: the colliding read was not unknown"; exit 1; fi
-	@echo "collision: the colliding access failed as expected"
+	@mkdir -p $(COLLISION_DIR) && printf '%s\n' $(abspath $(COLLISION_FILES)) > $(COLLISION_DIR)/files.f
+	@scripts/collision_check.sh $(COLLISION_DIR) collide $(call simulate,files.f,regfile_collision_tb,1)
