@@ -42,6 +42,8 @@ set outside_of [dict create core_clk $core_outside]
 set north_inputs [get_ports {s_axis_c*_tdata[*] s_axis_c*_tvalid}]
 set_input_delay {*}$core_outside -max 375 $north_inputs
 set_input_delay {*}$core_outside -min 0 $north_inputs
+# Time the ready at the carrier outputs' 425 ps, since it runs against its stream. Section Port timing
+# of the Keflavik-DPD interface gives each ready the figure of its own direction.
 set_output_delay {*}$core_outside -max 425 [get_ports s_axis_c*_tready]
 set_output_delay {*}$core_outside -min 0 [get_ports s_axis_c*_tready]
 
@@ -49,6 +51,8 @@ set_output_delay {*}$core_outside -min 0 [get_ports s_axis_c*_tready]
 set east_outputs [get_ports {m_axis_c*_tdata[*] m_axis_c*_tvalid}]
 set_output_delay {*}$core_outside -max 425 $east_outputs
 set_output_delay {*}$core_outside -min 0 $east_outputs
+# Time the ready at the carrier inputs' 375 ps, since it runs against its stream. Section Port timing
+# of the Keflavik-DPD interface gives each ready the figure of its own direction.
 set_input_delay {*}$core_outside -max 375 [get_ports m_axis_c*_tready]
 set_input_delay {*}$core_outside -min 0 [get_ports m_axis_c*_tready]
 
