@@ -29,6 +29,7 @@ include mk/model.mk
 include mk/sim.mk
 include mk/checks.mk
 include mk/views.mk
+include mk/sdc.mk
 
 .PHONY: all test test-model bench mutants early place signoff record clean
 
@@ -60,7 +61,7 @@ early: $(FLOW_DIR)/detail_place.def
 # Whole sign-off from a clean build, then the project's own checks; every check runs even after a failure
 OWN_CHECKS := flow-check check-gray check-gray-bad check-tree check-tree-bad check-scan check-scan-bad \
 	check-xstate check-xstate-bad check-collision check-collision-bad equiv-final equiv-final-bad \
-	views-sdc-check views-sdc-check-bad test-model
+	views-sdc-check views-sdc-check-bad sdc-gray sdc-gray-bad test-model
 
 signoff: flow-final
 	@mkdir -p $(BUILD)/signoff

@@ -134,8 +134,11 @@ foreach clock [all_clocks] {
 
 # Bound each Gray pointer bit from its register to the synchronizer's first stage, 600 ps so that all
 # bits of a pointer arrive within one core cycle. Pointer registers are recognized by gray in their names.
+set pointer_pattern *gray*
+set stage_pattern *sync_stage1*
 set gray_inputs {}
-foreach cell [get_cells -hierarchical *sync_stage1*] {
+set gray_sources {}
+foreach cell [get_cells -hierarchical $stage_pattern] {
     set name [get_full_name $cell]
     if {![dict exists $domain $name]} continue
     foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
@@ -145,14 +148,26 @@ foreach cell [get_cells -hierarchical *sync_stage1*] {
     }
     foreach source [get_fanin -to $data -flat -startpoints_only -only_cells] {
         set source_name [get_full_name $source]
-        if {![string match *gray* $source_name] || ![dict exists $domain $source_name]} continue
+        if {![string match $pointer_pattern $source_name] || ![dict exists $domain $source_name]} continue
         if {[dict get $domain $source_name] eq [dict get $domain $name]} continue
         lappend gray_inputs [get_full_name $data]
+        lappend gray_sources $source_name
         # Bound the pointer bit to 600 ps
         set_max_delay -ignore_clock_latency 600 -from $source -to $data
         # Drop hold on the pointer bit, which its synchronizer samples at any time
         set_false_path -hold -from $source -to $data
     }
+}
+
+# Check the pointer bit count
+# Stop the session unless all 40 bits (eight pointers of five) were bounded, each to its own first
+# stage. A renamed pointer or stage would otherwise fall silently to the one-period bound below.
+set gray_found [list [llength [lsort -unique $gray_sources]] [llength [lsort -unique $gray_inputs]] \
+    [llength $gray_inputs]]
+if {$gray_found ne {40 40 40}} {
+    lassign $gray_found sources stages pairs
+    error "Gray pointer bounds: $sources pointer bits ($pointer_pattern) and $stages first stages\
+        ($stage_pattern) found in $pairs pairs, where 40 of each in 40 pairs are needed"
 }
 
 # Collect the launch points of each clock, its registers and the inputs timed on it
