@@ -16,9 +16,12 @@ from model.deskew import Deskew, marker_log2_field, marker_period, pairing_base
 from model.device import (BANK, COMMAND, CTRL, LMS_CFG, MARKER_LOG2, MARKER_PHASE, STATUS, Device,
                           bank_offset)
 from model.fixed import MASK32, pack, rnd, sat16, sat32, unpack
+from model.host_wait import derived_limit, level_rise, wait_bound, window_count
 from model.lms import DelayLine, LmsEngine, bank_address, coefficient16, gradient, rotate, sample_valid
 from model.loop import PimLoop, random_pim, rotation_for, run_closed_loop
 from model.nco import NCO_TABLE, nco_entry, quarter_lookup, quarter_table
+from model.schedule import (HOST_LEVEL_LIMIT, PAIR_FIFO_DEPTH, EngineSchedule, access_taken, pair_period,
+                            port_cycles, regular_arrivals, run_accesses)
 
 
 # Rounding and saturation
@@ -902,3 +905,96 @@ def test_generator_is_deterministic(tmp_path):
         committed = CASES / path.name
         assert committed.exists(), f"{path.name} missing from tests/cases"
         assert path.read_text() == committed.read_text(), f"{path.name} differs from its generator"
+
+
+# Host bank access schedule
+
+PAIR_CYCLES = float(pair_period())
+
+
+def test_pair_period_at_100_ppm():
+    assert pair_period() == Fraction(10625, 10) / (Fraction(12288, 100) * Fraction(10001, 10000))
+    assert round(PAIR_CYCLES, 4) == 8.6458
+    assert round(float(pair_period(0)), 4) == 8.6466
+
+
+def test_access_taken_at_the_limit():
+    assert HOST_LEVEL_LIMIT == 2
+    assert [access_taken(level) for level in range(PAIR_FIFO_DEPTH + 1)] == [True] * 3 + [False] * 6
+    assert all(access_taken(level, None) for level in range(PAIR_FIFO_DEPTH + 1))
+
+
+def test_idle_engine_serves_at_once():
+    for write, wait in ((False, 6), (True, 4)):
+        schedule = EngineSchedule()
+        assert run_accesses(schedule, [], [10], 100, write=write) == [(10, 10 + wait)]
+    assert port_cycles(6) == 7
+
+
+def test_access_waits_after_the_last_pair_drains():
+    # A pair starts with the take, and the next one 25 cycles later, after the read
+    schedule = EngineSchedule()
+    waits = run_accesses(schedule, [9, 12], [10], 100)
+    assert schedule.starts == [10, 35]
+    assert waits == [(10, 34)]
+
+
+def test_waiting_access_lets_pairs_and_a_swap_go():
+    schedule = EngineSchedule(swap_sweeps=2)
+    schedule.fifo.extend([False] * 6)
+    waits = run_accesses(schedule, regular_arrivals(60, PAIR_CYCLES, 0.0, 3), [2], 500)
+    taken = [(cycle, level) for cycle, kind, level in schedule.events if kind == "taken"]
+    assert len(waits) == 1 and len(taken) == 1 and taken[0][1] <= HOST_LEVEL_LIMIT
+    assert len([start for start in schedule.starts if start < taken[0][0]]) >= 9
+    assert schedule.swaps and schedule.swaps[0] < taken[0][0]
+    assert schedule.overflows == []
+
+
+def test_disabled_engine_takes_an_access_at_once():
+    schedule = EngineSchedule(enable=False)
+    waits = run_accesses(schedule, regular_arrivals(20, PAIR_CYCLES, 0.5, 0), [50], 200)
+    assert waits == [(50, 56)] and schedule.level_peak <= 1
+
+
+def back_to_back(limit, spread, seed=3, cycles=12000):
+    generator = random.Random(seed)
+    pushes = regular_arrivals(int(cycles / PAIR_CYCLES) + 4, PAIR_CYCLES, generator.random() * PAIR_CYCLES, 20)
+    if spread:
+        pushes = sorted(cycle + generator.randint(0, spread) for cycle in pushes)
+    schedule = EngineSchedule(limit=limit, swap_sweeps=2)
+    waits = run_accesses(schedule, pushes, [300], cycles, gap=40)
+    return schedule, waits
+
+
+def test_release_1_0_drops_pairs_under_back_to_back_reads():
+    schedule, waits = back_to_back(None, 0)
+    print(f"release 1.0: {len(waits)} reads, {len(schedule.overflows)} pairs dropped")
+    assert schedule.overflows
+
+
+def test_limit_keeps_every_pair_under_back_to_back_reads():
+    for seed in range(4):
+        schedule, waits = back_to_back(HOST_LEVEL_LIMIT, 6, seed)
+        longest = max(ack - request for request, ack in waits)
+        assert schedule.overflows == [] and len(waits) > 5 and longest <= 1416
+
+
+def test_limit_of_three_drops_pairs_with_spread_arrivals():
+    dropped = sum(len(back_to_back(3, 6, seed)[0].overflows) for seed in range(4))
+    print(f"limit 3: {dropped} pairs dropped")
+    assert dropped
+
+
+def test_window_count_of_the_worst_take():
+    assert window_count(61) == 8 and window_count(60) == 7
+    assert level_rise(2, False) == (6, (54, [24, 30, 56, 62]))
+
+
+def test_derived_limit_and_waits():
+    limit, rises = derived_limit()
+    assert limit == HOST_LEVEL_LIMIT
+    assert rises[(0, False)][0][0] == 4
+    assert wait_bound(2, False) == (1416, 1390, 26)
+    assert wait_bound(2, True)[0] == 1278
+    assert wait_bound(3, False)[0] == 172
+    assert port_cycles(1416) == 173 and port_cycles(172) <= 32
