@@ -544,14 +544,9 @@ TAPS = 2, 132 at TAPS = 4), against 4·TAPS x 8.65 cycles of arrivals (69.2 and
 138.4). The engine therefore keeps up, and the eight-pair residual FIFO holds
 the pairs that wait.
 
-A host bank access also drains the pipeline, so each one costs the engine up
-to about 20 cycles. At the minimum swap interval the engine has about one
-spare cycle in 69, so host bank accesses during adaptation faster than about
-one per 1,000 core cycles fill the residual FIFO, which then drops pairs and
-sets res_overflow. At a swap interval of three sweeps the spare time is about
-11% (one access per about 180 cycles), and with automatic swaps off about 30%
-(one access per about 70 cycles). Read the bank while the engine is disabled,
-or within these rates, if no pair may be dropped.
+A host bank access also holds pairs off while the pipeline drains. Section
+Host access limit gives how the engine keeps such accesses from filling the
+residual FIFO.
 
 Bank initialization and host access
 -----------------------------------
@@ -560,12 +555,139 @@ After a core reset each engine writes zeros to all 128 words of its bank, which
 takes 128 cycles, and then sets STATUS bank_ready. Pairs before that are
 discarded. A host bank access waits for bank_ready, because an access served
 earlier would read a word not yet cleared, and the clearing would overwrite a
-write. After that, a host bank access is served while the engine is between
-pairs with its update pipeline empty, so it waits at most one pair's
-processing, and it is served before a pending swap starts. A disabled or
-frozen engine is always between pairs, so an access never waits for the link.
+write.
+
+After that, the engine takes a host bank access in the first cycle in which
+its band's residual FIFO holds at most two pairs, as its write and read
+pointers stand in that cycle. While the access waits for that, the engine goes
+on starting pairs, and a swap that falls due or is commanded goes ahead as if
+no access were waiting. Once taken, the access holds new pairs off, lets the
+update pipeline drain and is served before a pending swap starts. A disabled
+or frozen engine pops its pairs as they come, and a link that is down brings
+none, so the FIFO then holds at most one pair and the access is taken at once.
 The interface gives the outcome of every access that meets an update or a
 swap.
+
+Release 1.0 took every access at once. Each access cost the engine up to 19
+cycles, and at the minimum swap interval the engine has about one spare
+cycle in 69, so in release 1.0 host bank accesses during adaptation faster than
+about one per 1,000 core cycles filled the residual FIFO, which then dropped
+pairs and set res_overflow. At a swap interval of three sweeps the rate was
+about one access per 180 cycles, and with automatic swaps off about one per 70.
+With the limit, host bank accesses at any rate drop no pair, and the host sees
+a longer acknowledge instead.
+
+Host access limit
+-----------------
+
+The limit of two pairs follows from the FIFO depth of eight, the time that an
+access costs the engine and the arrival of pairs, at TAPS = 2.
+
+Pairs arrive at the lane word rate, which is locked to the transmit clock.
+Taken 100 ppm fast against ``core_clk`` as a margin, it gives a pair every
+1062.5 / (122.88 x 1.0001) = 8.6458 core cycles on average. Each word waits up to one lane cycle (4.3 core cycles) for an edge of
+its lane clock, and the pointer that announces it is taken at the first or the
+second core edge, so a pair enters the FIFO up to 6 cycles later than in an
+even sequence. This assumes a PHY that sends each word at the first lane edge
+after its even pacing, which is what holding ``laneK_valid`` low on the spare
+cycles gives. A pair counts in the FIFO level three cycles after the lanes are
+popped (two deskew stages and the push), so the pairs popped just before a take
+are not yet counted, and the derivation counts them as arrivals after it.
+
+The pair that started last can start in the very cycle that takes the access.
+Its updates are written 19 cycles later, and only then is the access served. A
+read is issued in the access's first cycle, passes the macro and the wrapper's
+read register, is acknowledged in the fifth cycle and lets pairs start again in
+the sixth, 25 cycles after the last pair started. A write is acknowledged in
+the third cycle, and pairs start in the fourth, 23 cycles after the last pair.
+Against the normal spacing of six, an access therefore costs the engine 19
+cycles (17 for a write).
+
+The FIFO fills most when the access is taken one cycle after a pair has started
+and two sweep positions before an automatic swap. No pair starts in the next
+24 cycles, then two pairs start six cycles apart, and the second drains into
+the swap, so the next pair starts 56 cycles after the take. A pair whose push
+the spread moves past the take counts after it, so the pairs that enter up to
+that start are those of an even sequence within 61 cycles. Eight pairs span
+seven gaps, 60.5 cycles, so at most eight enter while two leave, and the level
+rises by at most six above its value at the take. Each later stretch of eight
+pairs and a swap takes 68 cycles against 69.17 cycles of arrivals, so the level
+rises no further. With eight entries the limit is 8 − 6 = 2. Other take phases
+raise the level by less, and with automatic swaps off the rise is four.
+
+The schedule calculation (``python3 -m model.host_wait``) repeats this count
+for every take phase, swap interval and access kind, with the engine's
+cycle-level schedule from the reference model, and prints the rise.
+
+Host access wait
+----------------
+
+The wait of a host bank access runs from the cycle in which its request reaches
+the engine to the engine's acknowledge. It is longest for an access that
+follows another one to the same band as soon as the register port allows. The
+previous access was taken with at most two pairs in the FIFO and may have left
+up to eight, and the engine makes up its 19 cycles only from its spare time,
+which at a swap interval of two sweeps is 8 x 8.6458 − 68 = 1.17 cycles per 68.
+The level therefore falls back to two only after about 16 swaps.
+
+The table gives the longest waits from the schedule calculation. It takes the
+previous access at every phase of the engine's schedule, with the FIFO never
+running dry and the pairs counted as for the limit, and lets the next request
+reach the engine 40 or more cycles after the previous acknowledge (the register
+port needs more than 50). The next access is taken at the latest in the first
+cycle in which the level cannot exceed two. The figures at ``reg_ack`` add the
+register port's own latency: one ``cfg_clk`` edge takes ``reg_req``, the
+request reaches the engine within five core cycles, the acknowledge leaves the
+core two core cycles after the engine's, and four ``cfg_clk`` edges take it to
+``reg_ack``. The last column gives the longest read wait that a simulation of
+back-to-back accesses with the same schedule found, over 64 random phases each
+of even, spread and lane-paced arrivals. No pair was dropped in any of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 26
+
+   * - LMS_CFG swap_sweeps
+     - Read (core cycles)
+     - Write (core cycles)
+     - Read at ``reg_ack`` (``cfg_clk`` cycles)
+     - Write at ``reg_ack`` (``cfg_clk`` cycles)
+     - Longest simulated read (core cycles)
+   * - 1 or 2
+     - 1,416
+     - 1,278
+     - 173
+     - 157
+     - 1,277
+   * - 3
+     - 172
+     - 170
+     - 27
+     - 26
+     - 169
+   * - 4
+     - 172
+     - 102
+     - 27
+     - 18
+     - 101
+   * - 5 and more
+     - 110
+     - 102
+     - 19
+     - 18
+     - 101
+   * - 0, automatic swaps off
+     - 40
+     - 38
+     - 11
+     - 11
+     - 33
+
+The row of 5 and more holds for the intervals 5, 6, 8 and 16 that the
+calculation covers. While the engine is disabled or frozen, or its lanes are
+down, a read waits 6 and a write 4 core cycles, 7 ``cfg_clk`` cycles at
+``reg_ack``. After a core reset an access also waits for bank_ready.
 
 Lanes and deskew
 ================
