@@ -368,9 +368,12 @@ whenever all four buffers hold a word. Lanes 0 and 1 form a band 0 pair, and
 lanes 2 and 3 a band 1 pair. Pair r (r = 0 for the markers) goes into the
 band's eight-pair residual FIFO with its base S_BASE + 2r. A pair that meets a
 full residual FIFO is dropped and sets STATUS res_overflow of its band. This
-never happens in normal traffic. It can happen when host bank accesses during
-adaptation come faster than the specification's section on swaps allows for
-the chosen swap interval.
+never happens in normal traffic, and host bank accesses at any rate do not
+cause it, because each one waits until its band's FIFO has room for the time
+that it costs the engine (Keflavik-DPD specification, section Host access
+limit). In release 1.0 host bank accesses during adaptation could fill the FIFO
+when they came faster than about one per 1,000 core cycles at the minimum swap
+interval.
 
 Loss of alignment
 -----------------
@@ -441,10 +444,21 @@ The port uses a four-phase level handshake on ``cfg_clk``:
 Every access is acknowledged, including one to an unmapped address. Unmapped
 addresses read 0 and ignore writes. Bits not listed in the map read 0. While
 both clocks run and neither the core nor the register port is in reset, every
-access is acknowledged within 32 ``cfg_clk`` cycles of ``reg_req`` rising. This
-bound covers a bank access that waits for the bank initialization after a core
-reset, for a running swap or for one pair's updates, and a capture read that
-waits for a free cycle of the capture buffer.
+access is acknowledged within 32 ``cfg_clk`` cycles of ``reg_req`` rising, with
+one exception. This bound covers a bank access that waits for the bank
+initialization after a core reset, for a running swap, for one pair's updates
+or for room in the residual FIFO, and a capture read that waits for a free
+cycle of the capture buffer.
+
+The exception is a bank access of a band that adapts with an automatic swap
+every two sweeps (LMS_CFG swap_sweeps of 1 or 2). Such an access waits until
+the engine has made up the time of the previous access, and it is acknowledged
+within 173 ``cfg_clk`` cycles (1.38 us). The Keflavik-DPD specification
+(section Host access wait) derives both bounds. Your driver's time-out must
+allow these bounds, and twice them for the first access after a register port
+reset, which can wait for the access that the reset interrupted. Release 1.0
+acknowledged every access within 32 ``cfg_clk`` cycles, and its faster bank
+accesses could drop pairs instead.
 
 The core performs the access between ``reg_req`` rising and ``reg_ack``
 rising. A testbench that models a configuration change must therefore accept
@@ -934,15 +948,33 @@ resource.
    * - Case
      - Outcome
    * - Host bank access and LMS updates
-     - The access is served while the engine is between pairs with its update
-       pipeline empty. A read sees every update of earlier pairs and none of
-       later ones. A host write to the standby page is kept, and later updates
-       add to the written value. The I and Q halves are separate accesses, so an
-       update can fall between them. To load a word or a set with no update in
+     - The access waits until its band's residual FIFO holds at most two
+       pairs, and the engine takes pairs meanwhile. The access is then served
+       while the engine is between pairs with its update pipeline empty. A
+       read sees every update of earlier pairs and none of later ones. A host
+       write to the standby page is kept, and later updates add to the
+       written value. The I and Q halves are separate accesses, so an update
+       can fall between them. To load a word or a set with no update in
        between, you clear the band's lms_enable first.
    * - Host bank access and a swap
-     - An access that is waiting when a swap becomes due is served first. An
-       access that arrives during a swap waits until the swap has completed.
+     - An access that still waits for room in the residual FIFO holds no swap
+       back, so a swap that falls due or is commanded goes ahead. An access that
+       the engine has taken when a swap becomes due is served first. An access
+       that is taken during a swap is served once the swap has completed.
+   * - Host bank access waiting for room, and a release, a lane restart, a
+       lane reset or a loss of alignment
+     - The restart, reset or loss empties the residual FIFO, so the access is
+       taken at once and served without waiting for the link. After a release
+       the FIFO starts empty.
+   * - Host bank access waiting for room, and a freeze
+     - A frozen engine discards its pairs as they reach the head of the
+       residual FIFO, so the FIFO empties and the access is taken.
+   * - Core reset or register port reset while a host bank access waits
+     - A core reset ends the access as one that the core had taken (section
+       Resets): ``reg_ack`` rises with ``reg_rdata`` 0, and a waiting write is
+       not performed. A register port reset leaves the access waiting in the
+       core. It completes there and its result is discarded, and the port
+       forwards the next request only after it.
    * - Host bank access and bank initialization
      - The access waits until the band's bank_ready is set, at most about 128
        core cycles after the core reset.
