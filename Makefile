@@ -31,15 +31,17 @@ include mk/checks.mk
 include mk/views.mk
 include mk/docs.mk
 include mk/sdc.mk
+include mk/eco.mk
+include tools/eco.mk
 
 .PHONY: all test test-model bench mutants early place signoff record clean
 
-# Layout, database and hand-off views
-all: flow-final views
+# Layout, database and hand-off views, of the released layout and of the change
+all: flow-final views eco eco-views
 
-# Continuous integration: documentation, model self-test, bench, coverage, mutants, placement, equivalence,
-# early sign-off
-test: doc-check test-model bench place flow-check equiv early
+# Continuous integration: documentation, model self-test, bench, coverage, mutants, the change's bench,
+# placement, equivalence, early sign-off
+test: doc-check test-model bench eco-bench place flow-check equiv early
 	@echo "test: all stages passed"
 
 test-model:
@@ -60,12 +62,16 @@ early: $(FLOW_DIR)/detail_place.def
 	@echo "test: early sign-off on the placed design"
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/detail_place.def --out $(BUILD)/signoff/early
 
-# Whole sign-off from a clean build, then the project's own checks; every check runs even after a failure
+# Whole sign-off of the released layout and of the change, from a clean build, then the project's own
+# checks on each; every check runs even after a failure
 OWN_CHECKS := flow-check check-gray check-gray-bad check-tree check-tree-bad check-scan check-scan-bad \
 	check-xstate check-xstate-bad check-collision check-collision-bad equiv-final equiv-final-bad \
 	views-sdc-check views-sdc-check-bad sdc-gray sdc-gray-bad test-model
+ECO_OWN_CHECKS := check-gray check-gray-bad check-tree check-tree-bad check-scan check-scan-bad \
+	check-xstate check-xstate-bad equiv-final equiv-final-bad views-sdc-check views-sdc-check-bad \
+	sdc-gray sdc-gray-bad
 
-signoff: flow-final
+signoff: flow-final eco
 	@mkdir -p $(BUILD)/signoff
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP) || status=1; \
@@ -73,14 +79,24 @@ signoff: flow-final
 	  echo "signoff: running $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)_$(ECO) || status=1; \
+	for check in eco-equiv eco-equiv-bad; do \
+	  echo "signoff: running $$check"; \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	for check in $(ECO_OWN_CHECKS); do \
+	  echo "signoff: running $$check on $(ECO)"; \
+	  $(eco_make) $$check || { echo "signoff: $$check on $(ECO) failed"; status=1; }; \
+	done; \
 	exit $$status
 
 # Record the main figures in runs/signoff.csv from the checks that make them, ahead of a release run,
 # which compares with the record and may not write it
 RECORD_CHECKS := lock,design,bench,size,placement,routing,slack,power,sdc,constrained,exceptions,goals
-record: flow-final
+record: flow-final eco
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 --only $(RECORD_CHECKS) --record --out $(BUILD)/signoff/record
+	$(SIGNOFF) run $(ECO_CONFIG) -j 4 --only $(RECORD_CHECKS) --record --out $(BUILD)/signoff/$(ECO)-record
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/signoff $(BUILD)/equiv $(BUILD)/equiv-final $(BUILD)/equiv-bad \
-	  $(BUILD)/equiv-bad.v $(BUILD)/model
+	  $(BUILD)/equiv-bad.v $(BUILD)/model $(ECO_DIR)
