@@ -276,7 +276,10 @@ run table).
        a word can reach the deskew, and empties every lane buffer; the
        interface states the rule exactly, with its one edge case.
      - test=lanestart (each lane's marker one and two lane edges after its
-       reset falls: no release, S_BASE and RELEASE_CYCLE unchanged)
+       reset falls: no release, S_BASE and RELEASE_CYCLE unchanged; each
+       lane's reset just after its own lane edge and more than two core
+       cycles before the release on another lane's marker: no release, which
+       a first stage cleared only at the next lane edge fails)
    * - H4
      - minor
      - ``release_now`` is not qualified: a COMMAND lane_restart in the cycle
