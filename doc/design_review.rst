@@ -327,8 +327,9 @@ run table).
        that the LMS schedule never collides was never checked.
      - The model drives X and raises an error on that collision; the
        single-port models leave the output unknown after a write.
-     - every bench and gate-level run; ``make check-collision-bad`` shows the
-       error on a forced collision
+     - every bench and gate-level run, each of which fails if the check
+       never armed; ``make check-collision-bad`` shows the error on a forced
+       collision and ``make check-collision-arm-bad`` on a check never armed
    * - H9
      - minor
      - Mutants survived the sign-off and review draws.

@@ -19,7 +19,7 @@ XCHECK_FILES = $(RTL_FILES) $(sort $(wildcard tb/macros/*.v)) tests/xcheck/xchec
 XCHECK_SEED ?= 1
 XCHECK_SKIP ?= cfg_rst_n
 
-.PHONY: check-scan check-scan-bad check-xstate check-xstate-bad check-collision check-collision-bad
+.PHONY: check-scan check-scan-bad check-xstate check-xstate-bad check-collision check-collision-bad check-collision-arm-bad
 
 # Coefficient bank model on its own: accesses that never meet, then a read and write of one word
 COLLISION_DIR ?= $(SIM_DIR)/collision
@@ -75,7 +75,8 @@ check-collision:
 	@echo "collision: accesses of the bank model that never meet, log in $(COLLISION_DIR)/good.log"
 	@cd $(COLLISION_DIR) && $(call simulate,files.f,regfile_collision_tb,1) > good.log 2>&1; status=$$?; \
 	  cat good.log; \
-	  if [ $$status -ne 0 ] || ! grep -q '^collision: PASS$$' good.log || grep -q 'read and write of address' good.log; then \
+	  if [ $$status -ne 0 ] || ! grep -q '^collision: PASS$$' good.log || grep -q 'read and write of address' good.log \
+	     || ! grep -q 'u_macro: bank collision check armed at' good.log; then \
 	    echo "collision: the accesses that never meet failed with exit code $$status"; exit 1; fi
 
 # The model must fail the run on a read and a write of one word at the same edge.
@@ -91,3 +92,17 @@ check-collision-bad:
 	  if ! grep -q '^collision: the colliding read returned an unknown word$$' bad.log; then \
 	    echo "collision: the colliding read was not unknown"; exit 1; fi
 	@echo "collision: the colliding access failed as expected"
+
+# The model must fail a run in which its check never armed, here with a read held from the start.
+check-collision-arm-bad:
+	@mkdir -p $(COLLISION_DIR)
+	@printf '%s\n' $(abspath $(COLLISION_FILES)) > $(COLLISION_DIR)/files.f
+	@echo "collision: holding a read of the bank model from the start, so that no edge is idle"
+	@cd $(COLLISION_DIR) && $(call simulate,files.f,regfile_collision_tb,1) +busy_start=1 > unarmed.log 2>&1; status=$$?; \
+	  cat unarmed.log; \
+	  if [ $$status -eq 0 ]; then echo "collision: the run without an idle edge passed"; exit 1; fi; \
+	  if ! grep -q 'u_macro: bank collision check never armed' unarmed.log; then \
+	    echo "collision: the run failed without saying that the check never armed"; exit 1; fi; \
+	  if grep -q 'bank collision check armed at' unarmed.log; then \
+	    echo "collision: the check armed although no edge was idle"; exit 1; fi
+	@echo "collision: the run without an idle edge failed as expected"

@@ -14,6 +14,7 @@ module regfile_collision_tb;
   logic [63:0] stored [8];
   int          errors = 0;
   bit          collide = 1'b0;
+  bit          busy_start = 1'b0;
 
   fakeregfile_128x64 u_macro (
     .rclk      (clk),
@@ -55,6 +56,10 @@ module regfile_collision_tb;
 
   initial begin
     void'($value$plusargs("collide=%b", collide));
+    void'($value$plusargs("busy_start=%b", busy_start));
+
+    // Hold a read from the start when asked, so that no edge is idle and the model's check never arms
+    ren = busy_start;
 
     // Fill a few words, each half with its own mask
     $display("collision: writing words 0 to 7");
