@@ -65,8 +65,8 @@ early: $(FLOW_DIR)/detail_place.def
 # Whole sign-off of the released layout and of the change, from a clean build, then the project's own
 # checks on each; every check runs even after a failure
 OWN_CHECKS := flow-check check-gray check-gray-bad check-tree check-tree-bad check-scan check-scan-bad \
-	check-xstate check-xstate-bad check-collision check-collision-bad equiv-final equiv-final-bad \
-	views-sdc-check views-sdc-check-bad sdc-gray sdc-gray-bad test-model
+	check-xstate check-xstate-bad check-collision check-collision-bad check-collision-arm-bad \
+	equiv-final equiv-final-bad views-sdc-check views-sdc-check-bad sdc-gray sdc-gray-bad test-model
 ECO_OWN_CHECKS := check-gray check-gray-bad check-tree check-tree-bad check-scan check-scan-bad \
 	check-xstate check-xstate-bad equiv-final equiv-final-bad views-sdc-check views-sdc-check-bad \
 	sdc-gray sdc-gray-bad

@@ -19,7 +19,7 @@ XCHECK_FILES = $(RTL_FILES) $(sort $(wildcard tb/macros/*.v)) tests/xcheck/xchec
 XCHECK_SEED ?= 1
 XCHECK_SKIP ?= cfg_rst_n
 
-.PHONY: check-scan check-scan-bad check-xstate check-xstate-bad check-collision check-collision-bad
+.PHONY: check-scan check-scan-bad check-xstate check-xstate-bad check-collision check-collision-bad check-collision-arm-bad
 
 # Coefficient bank model on its own: accesses that never meet, then a read and write of one word
 COLLISION_DIR ?= $(SIM_DIR)/collision
@@ -51,3 +51,8 @@ check-collision:
 check-collision-bad:
 	@mkdir -p $(COLLISION_DIR) && printf '%s\n' $(abspath $(COLLISION_FILES)) > $(COLLISION_DIR)/files.f
 	@scripts/collision_check.sh $(COLLISION_DIR) collide $(call simulate,files.f,regfile_collision_tb,1)
+
+# The model must fail a run in which its check never armed, here with a read held from the start.
+check-collision-arm-bad:
+	@mkdir -p $(COLLISION_DIR) && printf '%s\n' $(abspath $(COLLISION_FILES)) > $(COLLISION_DIR)/files.f
+	@scripts/collision_check.sh $(COLLISION_DIR) unarmed $(call simulate,files.f,regfile_collision_tb,1)
