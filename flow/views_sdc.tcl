@@ -1,43 +1,49 @@
-# Resolved constraints of one mode
+# Resolved constraints of one mode at one corner
 source [file dirname [info script]]/settings.tcl
 
 set views [flow_env VIEWS_DIR build/views]
 set top $layout::flow(top)
 set mode [flow_env VIEWS_MODE ""]
+set corner [flow_env VIEWS_CORNER ""]
 set source_sdc [flow_env VIEWS_MODE_SDC constraints/$mode.sdc]
-set resolved [flow_env VIEWS_RESOLVED $views/$top.$mode.sdc]
-set listing [flow_env VIEWS_EXCEPTIONS $views/$top.$mode.exceptions.tsv]
+set resolved [flow_env VIEWS_RESOLVED $views/$top.$mode.$corner.sdc]
+set listing [flow_env VIEWS_EXCEPTIONS $views/$top.$mode.$corner.exceptions.tsv]
 if {$mode eq "" || ![file exists $source_sdc]} {
     flow_fail "VIEWS_MODE is '$mode' and its SDC '$source_sdc' is missing"
 }
+if {$corner ni {ss tt ff}} {
+    flow_fail "VIEWS_CORNER is '$corner', not one of ss, tt and ff"
+}
 
-# Open the final layout at every corner
-# The reference pin that at_mean_arrival picks must sit near the mean arrival at SS, TT and FF
-# alike, because the resolved file names one pin for all three.
+# Open the final netlist at this corner alone
+# Each corner gets a session and a file of its own, because sign-off picks the register nearest the
+# mean clock arrival in a session of each corner, and the pick differs between corners. The netlist
+# of the views stands for the layout, since the parasitics carry its wires.
 # The clock gates come from copies without the enable condition on CLK->GCLK. With scan_en held
 # at 1 that condition stops every rising edge at the gate, and the mean arrival of the shift
 # mode would leave out the registers behind it, which sign-off counts.
 set_thread_count $layout::flow(threads)
-set corners {ss tt ff}
 set gate_copies [flow_env VIEWS_ICG_LIBERTY $views/liberty]
 set patch_script [file dirname [info script]]/../scripts/icg_liberty.py
-define_corners {*}$corners
-foreach corner $corners {
-    switch -- $corner {
-        ss { set libs $layout::flow(libs,slow) }
-        tt { set libs [string map {_SS_ _TT_} $layout::flow(libs,slow)] }
-        ff { set libs $layout::flow(libs,fast) }
-    }
-    set libs [exec [flow_env PYTHON python3] $patch_script --out $gate_copies {*}$libs 2>@ stdout]
-    puts "VIEWS-SDC $mode: $corner clock gates read from [llength [lsearch -all $libs $gate_copies/*]] copies in $gate_copies"
-    foreach lib $libs {
-        read_liberty -corner $corner $lib
-    }
+switch -- $corner {
+    ss { set libs $layout::flow(libs,slow) }
+    tt { set libs [string map {_SS_ _TT_} $layout::flow(libs,slow)] }
+    ff { set libs $layout::flow(libs,fast) }
 }
-read_db [flow_env VIEWS_LAYOUT $layout::flow(results)/final.odb]
-foreach corner $corners {
-    read_spef -corner $corner [flow_env VIEWS_SPEF_[string toupper $corner] $views/${top}_$corner.spef]
+set libs [exec [flow_env PYTHON python3] $patch_script --out $gate_copies {*}$libs 2>@ stderr]
+puts "VIEWS-SDC $mode $corner: clock gates read from [llength [lsearch -all $libs $gate_copies/*]] copies in $gate_copies"
+foreach lib $libs {
+    read_liberty $lib
 }
+read_lef $layout::flow(tech_lef)
+foreach lef [concat $layout::flow(cell_lefs) $layout::flow(macro_lefs)] {
+    read_lef $lef
+}
+read_verilog [flow_env VIEWS_NETLIST $views/$top.v]
+link_design $top
+
+# Read the parasitics before the constraints, so that the mean arrival is taken on the routed wires
+read_spef [flow_env VIEWS_SPEF $views/${top}_$corner.spef]
 
 # Name objects as the resolved file spells them
 namespace eval resolve {
@@ -69,6 +75,21 @@ proc resolve::name {object} {
         LibertyCell { return [list get_lib_cells [get_full_name $object]] }
         default { flow_fail "no SDC name for a [sta::object_type $object]" }
     }
+}
+
+# Write a number with the fewest digits that the timer reads as the same value
+# The timer keeps a time in seconds in single precision, so a period of 941.18 ps reads back from it
+# as 941.180054.
+proc resolve::number {word} {
+    binary scan [binary format f [expr {$word * 1e-12}]] f kept
+    for {set digits 1} {$digits <= 9} {incr digits} {
+        set text [format %.${digits}g $word]
+        binary scan [binary format f [expr {$text * 1e-12}]] f again
+        if {![string match *e* $text] && $again == $kept} {
+            return $text
+        }
+    }
+    return [format %.10g $word]
 }
 
 # Spell a list of objects of one kind as one query, its names sorted
@@ -203,7 +224,8 @@ foreach command $resolve::commands {
             set site [list [dict get $frame file] [dict get $frame line]]
         }
         lappend ::resolve::calls [list %1$s $args $site]
-        uplevel 1 [list ::resolve::real_%1$s {*}$args]
+        # Build the call with linsert, since the timer parses this line's text as a list to find the SDC line
+        uplevel 1 [linsert $args 0 ::resolve::real_%1$s]
     } $command]
 }
 
@@ -220,7 +242,7 @@ foreach command $resolve::commands {
     rename ::$command {}
     rename ::resolve::real_$command ::$command
 }
-puts "VIEWS-SDC $mode: [llength $resolve::calls] constraint calls read from $source_sdc"
+puts "VIEWS-SDC $mode $corner: [llength $resolve::calls] constraint calls read from $source_sdc"
 
 # Write the calls
 # Constraints keep their order. Exceptions follow, grouped by the SDC line that made them, with
@@ -228,11 +250,12 @@ puts "VIEWS-SDC $mode: [llength $resolve::calls] constraint calls read from $sou
 set file [open $resolved.new w]
 set table [open $listing.new w]
 puts $table [join {mode command value from to reason source} \t]
-puts $file "# Keflavik-DPD $mode mode, resolved"
+puts $file "# Keflavik-DPD $mode mode at [string toupper $corner], resolved"
 puts $file ""
 puts $file "# Generated by flow/views_sdc.tcl from $source_sdc on the final layout; do not edit."
 puts $file "# It sources nothing and queries no netlist: every object is a port, a leaf pin, a clock or a"
-puts $file "# library cell."
+puts $file "# library cell. Its reference pins are those of the [string toupper $corner] corner, so time"
+puts $file "# another corner with that corner's file."
 set last_reason {}
 set propagated 0
 set groups [dict create]
@@ -254,7 +277,7 @@ foreach call $resolve::calls {
         } elseif {[resolve::is_objects $word]} {
             lappend words [resolve::query $word]
         } elseif {[string is double -strict $word]} {
-            set value [format %.10g $word]
+            set value [resolve::number $word]
             lappend words $value
         } else {
             lappend words [list $word]
@@ -346,6 +369,6 @@ close $file
 close $table
 file rename -force $resolved.new $resolved
 file rename -force $listing.new $listing
-puts "VIEWS-SDC $mode: $exception_count exceptions by leaf pin in [file tail $resolved]"
+puts "VIEWS-SDC $mode $corner: $exception_count exceptions by leaf pin in [file tail $resolved]"
 
-puts "VIEWS-DONE sdc_$mode"
+puts "VIEWS-DONE sdc_${mode}_$corner"

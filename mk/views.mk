@@ -14,7 +14,7 @@ VIEWS_CORNERS ?= ss tt ff
 
 VIEWS_LIBS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
 VIEWS_SPEFS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
-VIEWS_SDCS := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(TOP).$(mode).sdc)
+VIEWS_SDCS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP).$(mode).$(corner).sdc))
 VIEWS := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_SPEFS) $(VIEWS_LIBS) \
 	$(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).pg.v $(VIEWS_SDCS)
 VIEWS_SESSION = VIEWS_DIR=$(VIEWS_DIR) VIEWS_LAYOUT=$(VIEWS_LAYOUT) VIEWS_SDC=$(VIEWS_TIMING_SDC) \
@@ -117,29 +117,32 @@ $(VIEWS_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
 $(VIEWS_DIR)/$(TOP).pg.v: $(FLOW_DIR)/$(TOP).pg.v
 	@$(views_copy)
 
-# Resolved constraints of each mode, read behind the clock tree on the final layout
-$(foreach mode,$(VIEWS_MODES),$(eval $(call views_key,$(VIEWS_DIR)/sdc_$(mode).key,\
-	flow/views_sdc.tcl scripts/icg_liberty.py $(VIEWS_LAYOUT) $(VIEWS_SPEFS) constraints/$(mode).sdc)))
+# Resolved constraints of each mode and corner, read behind the clock tree on the final netlist and
+# its parasitics, with the stem MODE.CORNER (func.ss)
+# They are resolved by OpenROAD, whose clock arrivals pick the same reference registers as sign-off.
+# The layout tool's arrivals picked other registers near the mean on the release 1.0 layout, whose
+# late latency differed by up to 1.4 ps at TT.
+$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_key,$(VIEWS_DIR)/sdc_$(mode).$(corner).key,\
+	flow/views_sdc.tcl scripts/icg_liberty.py $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_$(corner).spef constraints/$(mode).sdc))))
 
 $(VIEWS_SDCS): $(VIEWS_DIR)/$(TOP).%.sdc: $(VIEWS_DIR)/sdc_%.key
-	$(call views_run,sdc_$*,flow/views_sdc.tcl,$(VIEWS_SESSION) VIEWS_MODE=$* PYTHON=$(PYTHON),$@)
+	$(call views_run,sdc_$(subst .,_,$*),flow/views_sdc.tcl,$(VIEWS_SESSION) VIEWS_MODE=$(basename $*) \
+	  VIEWS_CORNER=$(patsubst .%,%,$(suffix $*)) PYTHON=$(PYTHON),$@,$(VIEWS_OPENROAD))
 
 $(VIEWS_DIR)/$(TOP).%.exceptions.tsv: $(VIEWS_DIR)/$(TOP).%.sdc ;
 
-# Read each resolved SDC back in a plain timing session with the views' netlist and parasitics, setup
-# at the slow corner and hold at the fast one, and compare with sign-off's figures
+# Read each resolved SDC back in a plain timing session with the views' netlist and the corner's
+# parasitics, setup at SS and TT and hold at TT and FF, and compare with sign-off's figures
 VIEWS_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
 VIEWS_READBACK_DIR ?= $(VIEWS_DIR)/readback
-# The resolved file picks each port budget's reference pin in one session with all three corners,
-# and sign-off in a session of each corner, which moved the shift-mode setup of the core group by
-# 1.04 ps on the final layout (every other group within 0.5 ps); the bad cases move by hundreds of ps
-# or raise a message
-VIEWS_READBACK_TOLERANCE ?= 1.5
+VIEWS_READBACK_TOLERANCE ?= 0.5
 VIEWS_READBACK_LIBS_SS ?= $(SLOW_LIBS)
+VIEWS_READBACK_LIBS_TT ?= $(subst _SS_,_TT_,$(SLOW_LIBS))
 VIEWS_READBACK_LIBS_FF ?= $(subst _SS_,_FF_,$(SLOW_LIBS))
 VIEWS_READBACK_SPEF_SS ?= $(VIEWS_DIR)/$(TOP)_ss.spef
+VIEWS_READBACK_SPEF_TT ?= $(VIEWS_DIR)/$(TOP)_tt.spef
 VIEWS_READBACK_SPEF_FF ?= $(VIEWS_DIR)/$(TOP)_ff.spef
-VIEWS_READBACK_CASES := $(foreach mode,$(VIEWS_MODES),$(mode):setup:SS $(mode):hold:FF)
+VIEWS_READBACK_CASES := $(foreach mode,$(VIEWS_MODES),$(mode):setup:SS $(mode):setup:TT $(mode):hold:TT $(mode):hold:FF)
 
 # The kit's clock gates are read from copies without the enable condition on CLK->GCLK, which with
 # scan_en held at 1 would stop every rising edge at the gate. Sign-off times through them.
@@ -151,14 +154,16 @@ views_readback = $(PYTHON) scripts/sdc_readback.py --sdc $(1) --mode $(2) --chec
 	--signoff $(VIEWS_SIGNOFF)/timing --top $(TOP) --tolerance $(VIEWS_READBACK_TOLERANCE) --work $(5) \
 	--icg-liberty $(VIEWS_READBACK_LIBERTY) --threads $(THREADS)
 
-views_readback_case = $(call views_readback,$(VIEWS_DIR)/$(TOP).$(word 1,$(1)).sdc,$(word 1,$(1)),$(word 2,$(1)),$(word 3,$(1)),$(VIEWS_READBACK_DIR)/$(word 1,$(1))_$(word 2,$(1)))
+# Each case reads the resolved file of its own corner
+lowercase = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
+views_readback_case = $(call views_readback,$(VIEWS_DIR)/$(TOP).$(word 1,$(1)).$(call lowercase,$(word 3,$(1))).sdc,$(word 1,$(1)),$(word 2,$(1)),$(word 3,$(1)),$(VIEWS_READBACK_DIR)/$(word 1,$(1))_$(word 2,$(1))_$(word 3,$(1)))
 
 views-sdc-check: $(VIEWS_SDCS) $(VIEWS_DIR)/$(TOP).v $(VIEWS_SPEFS) scripts/sdc_readback.py scripts/sdc_readback.tcl \
 		scripts/icg_liberty.py
 	@status=0; \
 	$(foreach case,$(VIEWS_READBACK_CASES),$(call views_readback_case,$(subst :, ,$(case))) || status=1; ) \
 	if [ $$status -ne 0 ]; then echo "views: a resolved SDC disagrees with sign-off"; exit 1; fi
-	@echo "views: both resolved SDCs agree with sign-off within $(VIEWS_READBACK_TOLERANCE) ps"
+	@echo "views: the resolved SDCs agree with sign-off within $(VIEWS_READBACK_TOLERANCE) ps in $(words $(VIEWS_READBACK_CASES)) cases"
 
 # The read-back must fail on a resolved SDC that lost the core reset's bound, whose slack then moves,
 # and on one that names a pin the netlist lacks. The clock gates' copy must fail on a file that is
@@ -166,7 +171,7 @@ views-sdc-check: $(VIEWS_SDCS) $(VIEWS_DIR)/$(TOP).v $(VIEWS_SPEFS) scripts/sdc_
 VIEWS_BAD_SDC_DIR = $(VIEWS_READBACK_DIR)/bad
 VIEWS_BAD_GATES = $(VIEWS_READBACK_LIBERTY)/$(patsubst %.gz,%,$(notdir $(firstword $(foreach lib,$(VIEWS_READBACK_LIBS_SS),$(if $(findstring _SEQ_,$(lib)),$(lib))))))
 
-views-sdc-check-bad: $(VIEWS_DIR)/$(TOP).func.sdc $(VIEWS_DIR)/$(TOP).v $(VIEWS_SPEFS) scripts/sdc_readback.py \
+views-sdc-check-bad: $(VIEWS_DIR)/$(TOP).func.ss.sdc $(VIEWS_DIR)/$(TOP).v $(VIEWS_SPEFS) scripts/sdc_readback.py \
 		scripts/sdc_readback.tcl scripts/icg_liberty.py
 	@mkdir -p $(VIEWS_BAD_SDC_DIR)
 	@echo "views: a resolved SDC without the core reset's set_max_delay must fail the read-back"
@@ -234,7 +239,8 @@ views-clean:
 
 # Regenerate the pin and exception tables of the integration notes from the views
 # VIEWS_RUN names the run whose layout the views come from, as the notes cite it.
+# Every corner's file of a mode lists the same exceptions, so the first corner's serve.
 views-tables: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_SDCS) scripts/integration_tables.py
 	@test -n "$(VIEWS_RUN)" || { echo "views: name the layout's run, as in VIEWS_RUN=\"run 7\""; exit 1; }
 	@$(PYTHON) scripts/integration_tables.py --lef $(VIEWS_DIR)/$(TOP).lef --run "$(VIEWS_RUN)" \
-	  --exceptions $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(TOP).$(mode).exceptions.tsv)
+	  --exceptions $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(TOP).$(mode).$(firstword $(VIEWS_CORNERS)).exceptions.tsv)
