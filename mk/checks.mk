@@ -14,7 +14,7 @@ CHECKS_RUN ?=
 CHECKS_INPUTS = --def $(CHECKS_DEF) --spef $(CHECKS_SPEF) --netlist $(CHECKS_NETLIST) \
 	--threads $(CHECKS_THREADS) --openroad $(OPENROAD) $(if $(CHECKS_RUN),--run "$(CHECKS_RUN)")
 
-.PHONY: check-gray check-tree check-gray-bad check-tree-bad report-paths
+.PHONY: check-gray check-tree check-gray-bad check-tree-bad report-paths report-paths-bad
 
 # Extract the routed layout once for both checks
 # The layout is named by its absolute path, which the flow's rules don't match, so that the checks
@@ -65,6 +65,31 @@ check-tree-bad: $(CHECKS_SPEF)
 	@echo "checks: the clock tree report failed as expected"
 
 # Worst setup endpoints at SS and hold endpoints at FF in both modes, as an excerpt for the run record
+# Each table's worst slack must equal that of sign-off's report on the same layout.
+CHECKS_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
+CHECKS_PATHS = $(PYTHON) scripts/worst_paths.py $(CHECKS_INPUTS) --shift-sdc constraints/shift.sdc \
+	--work $(CHECKS_DIR)/paths
+
 report-paths: $(CHECKS_SPEF)
-	@$(PYTHON) scripts/worst_paths.py $(CHECKS_INPUTS) --shift-sdc constraints/shift.sdc \
-	  --work $(CHECKS_DIR)/paths --report $(CHECKS_DIR)/worst_paths.rst
+	@$(CHECKS_PATHS) --signoff $(CHECKS_SIGNOFF)/timing --report $(CHECKS_DIR)/worst_paths.rst
+
+# The report must fail against sign-off's reports with the worst func hold slack moved by 1 ps.
+# It reads the paths that report-paths left, without timing again.
+report-paths-bad: $(CHECKS_SPEF)
+	@echo "checks: the worst path report must fail on a sign-off hold slack 1 ps lower"
+	@rm -rf $(CHECKS_DIR)/bad/signoff
+	@for report in $(CHECKS_SIGNOFF)/timing/*/*/setup.rpt $(CHECKS_SIGNOFF)/timing/*/*/hold.rpt; do \
+	  folder=$(CHECKS_DIR)/bad/signoff/$${report#$(CHECKS_SIGNOFF)/timing/}; \
+	  mkdir -p $$(dirname $$folder) && cp $$report $$folder || exit 1; \
+	done
+	@awk '/slack \((MET|VIOLATED)\)/ { $$1 = sprintf("%.4f", $$1 - 0.001) } { print }' \
+	  $(CHECKS_SIGNOFF)/timing/func/FF/hold.rpt > $(CHECKS_DIR)/bad/signoff/func/FF/hold.rpt
+	@$(CHECKS_PATHS) --reuse --signoff $(CHECKS_DIR)/bad/signoff --report $(CHECKS_DIR)/bad/worst_paths.rst \
+	  > $(CHECKS_DIR)/bad/paths.log 2>&1; status=$$?; \
+	  cat $(CHECKS_DIR)/bad/paths.log; \
+	  if [ $$status -ne 1 ]; then echo "checks: the worst path report ended with status $$status, not 1"; exit 1; fi; \
+	  grep -q "^paths: FAIL func mode's worst hold slack at FF" $(CHECKS_DIR)/bad/paths.log \
+	    || { echo "checks: the worst path report did not fail on the func hold slack"; exit 1; }; \
+	  if [ $$(grep -c '^paths: FAIL' $(CHECKS_DIR)/bad/paths.log) -ne 1 ]; then \
+	    echo "checks: the worst path report failed on more than the func hold slack"; exit 1; fi
+	@echo "checks: the worst path report failed as expected"

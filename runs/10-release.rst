@@ -67,10 +67,11 @@ resistances.
 Worst paths
 -----------
 
-``make report-paths`` on this layout, with the checks' parasitics; its worst
-func setup slack (29.2 ps) equals sign-off's, and its worst func hold slack
-reads 4.8 ps against sign-off's 6.2 ps, because the checks' session reads the
-port budgets before the parasitics.
+``make report-paths`` on this layout, rebuilt, with the checks' parasitics.
+Its worst slacks equal sign-off's in both modes. Before its session read the
+parasitics ahead of the port budgets and the clock gates as sign-off reads
+them, the report gave 4.8 ps of func hold and 9.0 ps of shift hold against
+sign-off's 6.2 ps.
 
 .. include:: worst_paths.rst
 

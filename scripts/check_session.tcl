@@ -12,15 +12,27 @@ proc check_progress {message} {
 }
 
 # Read the kit views and the layout
+# With CHECK_ICG_LIBERTY naming a folder, the clock gates are read from copies there without the
+# enable condition on CLK->GCLK, as sign-off reads them, so that scan_en at 1 leaves their clocks running.
 read_lef $layout::flow(tech_lef)
 foreach lef [concat $layout::flow(cell_lefs) $layout::flow(macro_lefs)] {
     read_lef $lef
 }
-foreach lib $layout::flow(libs,$check_corner) {
+set check_libs $layout::flow(libs,$check_corner)
+if {[info exists ::env(CHECK_ICG_LIBERTY)] && $::env(CHECK_ICG_LIBERTY) ne ""} {
+    set check_libs [exec [flow_env PYTHON python3] [file join [file dirname [info script]] icg_liberty.py] \
+        --out $::env(CHECK_ICG_LIBERTY) {*}$check_libs 2>@ stderr]
+    check_progress "clock gates read from copies in $::env(CHECK_ICG_LIBERTY)"
+}
+foreach lib $check_libs {
     read_liberty $lib
 }
 read_def $::env(CHECK_DEF)
 check_progress "read [llength [get_cells *]] cells from $::env(CHECK_DEF)"
+
+# Read the parasitics ahead of the constraints, so that the port budgets' reference pins, which the
+# constraints pick from the clock arrivals, are picked on the routed wires
+read_spef $::env(CHECK_SPEF)
 
 # Read the constraints with the tree built
 set ::clock_tree_built 1
@@ -44,6 +56,6 @@ if {[llength $unmatched] > 0} {
 set_propagated_clock [all_clocks]
 check_progress "read $::env(CHECK_SDC)"
 
-# Read the parasitics last, so that the loads that the constraints set are timed with them
+# Read the parasitics again, so that the loads that the constraints set are timed with them
 read_spef $::env(CHECK_SPEF)
 check_progress "read $::env(CHECK_SPEF)"

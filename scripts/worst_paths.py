@@ -12,6 +12,7 @@ import time
 from pathlib import Path
 
 import layout_check
+from sdc_readback import worst_by_group
 
 SIDES = {"slow": ("max", "setup"), "fast": ("min", "hold")}
 MULTIPLIER = re.compile(r"(^|\.)(u_product|g_multiplier\[\d+\])\.")
@@ -26,6 +27,12 @@ def parse_options():
     parser.add_argument("--count", type=int, default=10, help="endpoints listed in functional mode")
     parser.add_argument("--shift-count", type=int, default=5, help="endpoints listed in shift mode")
     parser.add_argument("--run", default="", help="the run that built the layout, named in the report")
+    parser.add_argument("--signoff", help="sign-off's timing folder, with MODE/CORNER/CHECK.rpt, whose worst slack "
+                                          "each table must equal")
+    parser.add_argument("--tolerance", type=float, default=0.1,
+                        help="largest difference from sign-off's worst slack, in ps; its reports give 0.1 ps")
+    parser.add_argument("--reuse", action="store_true",
+                        help="read the sessions' paths already in --work instead of timing again")
     return parser.parse_args()
 
 
@@ -116,6 +123,21 @@ def table(paths):
     return layout_check.simple_table(header, rows)
 
 
+def signoff_worst(options, mode, label, check):
+    """Sign-off's worst slack of one mode, corner and check, in ps, from its report."""
+    report = Path(options.signoff) / mode / label / f"{check}.rpt"
+    worst, _ = worst_by_group(report, 1000.0)
+    return min(worst.values()), report
+
+
+def compare(worst, theirs, options):
+    """A sentence on how the table's worst slack stands to sign-off's, and whether it is within tolerance."""
+    apart = abs(worst - theirs)
+    agreed = apart <= options.tolerance
+    verdict = f"within {options.tolerance:g} ps of it" if agreed else f"{apart:.1f} ps apart"
+    return f"Sign-off's report gives {theirs:.1f} ps, {verdict}.", agreed
+
+
 def write_report(path, options, sections):
     source = f"from {options.run}, " if options.run else ""
     lines = [
@@ -127,6 +149,16 @@ def write_report(path, options, sections):
         f"{options.shift_sdc}. Setup is timed at SS and hold at FF, and each endpoint is listed once with its "
         "worst path.",
         "",
+        "The sessions time as sign-off does. The clock gates are read from copies of the kit's Liberty without "
+        "the enable condition on CLK to GCLK, so that the registers behind them stay timed in shift mode. The "
+        "parasitics are read before the constraints, so that each port budget counts from the register that "
+        "sign-off picks as nearest the mean clock arrival, and again after them for the output loads.",
+        "",
+    ]
+    if options.signoff:
+        lines += [f"Each table's worst slack is compared with that of sign-off's report on the same layout, read from "
+                  f"{options.signoff}, which gives slacks to 0.1 ps.", ""]
+    lines += [
         "Slacks, latencies and the common-path credit are in ps. Launch and Capture are the clock arrivals at the "
         "two registers as the check takes them, and Credit is the common-path pessimism that the check gives "
         "back. Cells counts the cells between the two ends, and Distance is the Manhattan distance in um from "
@@ -135,8 +167,8 @@ def write_report(path, options, sections):
         "multiplier (a multiplier register at either end, unless the path ends on a scan input) and other.",
         "",
     ]
-    for title, worst, paths in sections:
-        lines += [f"{title}, worst slack {worst:.1f} ps:", "", table(paths), ""]
+    for title, worst, paths, remark in sections:
+        lines += [f"{title}, worst slack {worst:.1f} ps. {remark}".rstrip(), "", table(paths), ""]
     Path(path).parent.mkdir(parents=True, exist_ok=True)
     Path(path).write_text("\n".join(lines))
 
@@ -147,14 +179,18 @@ def main():
     Path(options.report).unlink(missing_ok=True)
     modes = [("func", options.sdc, options.count), ("shift", options.shift_sdc, options.shift_count)]
 
-    # Time each mode at both corners, one session a corner
+    # Time each mode at both corners, one session a corner, with the clock gates as sign-off reads them
     try:
         layout_check.require_inputs(options.layout, options.spef, options.sdc, options.netlist)
         layout_check.require_inputs(options.layout, options.spef, options.shift_sdc, options.netlist)
+        os.environ["CHECK_ICG_LIBERTY"] = str((Path(options.work) / "liberty").resolve())
         for mode, sdc, count in modes:
             mode_options = copy.copy(options)
             mode_options.sdc = sdc
             mode_options.work = str(Path(options.work) / mode)
+            if options.reuse:
+                print(f"paths: reading the {mode} mode's paths from {mode_options.work}", flush=True)
+                continue
             os.environ["CHECK_PATHS"] = str(count)
             print(f"paths: timing {mode} mode with {sdc}", flush=True)
             layout_check.run_sessions("paths", "worst_paths.tcl", list(SIDES), mode_options)
@@ -162,9 +198,10 @@ def main():
         print(f"paths: ERROR {error}")
         return 2
 
-    # Keep the worst endpoints of each session
+    # Keep the worst endpoints of each session, and compare its worst slack with sign-off's
     sections = []
     problems = []
+    differences = []
     for mode, _, count in modes:
         for corner, (_, check) in SIDES.items():
             label = layout_check.LABELS[corner]
@@ -178,7 +215,21 @@ def main():
             if not paths:
                 problems.append(f"{mode} mode at {label} has no {check} path")
                 continue
-            sections.append((f"The {count} worst {check} endpoints in {mode} mode at {label}", worst, paths[:count]))
+            remark = ""
+            if options.signoff:
+                try:
+                    theirs, report = signoff_worst(options, mode, label, check)
+                except (OSError, ValueError) as error:
+                    print(f"paths: ERROR cannot read sign-off's {check} report of {mode} mode at {label}: {error}")
+                    return 2
+                remark, agreed = compare(worst, theirs, options)
+                print(f"paths: {mode} {label} worst {check} slack {worst:.3f} ps here, {theirs:.1f} ps in {report}, "
+                      f"{'agrees' if agreed else 'DIFFERS'}", flush=True)
+                if not agreed:
+                    differences.append(f"{mode} mode's worst {check} slack at {label} is {worst:.1f} ps here and "
+                                       f"{theirs:.1f} ps at sign-off, over {options.tolerance} ps apart")
+            sections.append((f"The {count} worst {check} endpoints in {mode} mode at {label}", worst, paths[:count],
+                             remark))
             for path in paths[:SHOWN]:
                 print(f"paths: {mode} {label} {check} {path['slack']:.1f} ps at {path['endpoint']} "
                       f"from {path['startpoint']}, {path['class']}")
@@ -189,7 +240,9 @@ def main():
         return 2
     write_report(options.report, options, sections)
     print(f"paths: report in {options.report}, {time.time() - start:.0f} s")
-    return 0
+    for line in differences:
+        print(f"paths: FAIL {line}")
+    return 1 if differences else 0
 
 
 if __name__ == "__main__":
