@@ -19,7 +19,7 @@ eco_make = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) FLOW_STAGES=final \
 	CHECKS_DIR=$(ECO_DIR)/checks VIEWS_DIR=$(ECO_DIR)/views SIM_DIR=$(ECO_DIR)/sims \
 	SIGNOFF_CONFIG=$(ECO_CONFIG) CHECKS_RUN="$(CHECKS_RUN)"
 
-.PHONY: eco eco-bench eco-views eco-clean
+.PHONY: eco eco-bench eco-views eco-check eco-clean
 
 # Copy the released sources and apply the patches
 $(ECO_SRC)/design.json: $(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv tb/macros/*.v) design.json \
@@ -69,6 +69,10 @@ eco-bench: $(ECO_SRC)/design.json
 
 eco-views: eco
 	@$(eco_make) views
+
+# One of the released layout's checks on the change, as ECO_CHECK names it
+eco-check: eco
+	@$(eco_make) $(ECO_CHECK)
 
 eco-clean:
 	rm -rf $(ECO_DIR)
