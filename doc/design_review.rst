@@ -402,3 +402,111 @@ run table).
        with every compare point proved, and an altered copy must fail.
      - ``make signoff`` (equiv-final, equiv-final-bad; run 8 on run 7's
        netlist, run 12)
+
+Release 1.0 review
+==================
+
+After release 1.0 (commit 5ecf353, run 12), a read-only review of what had
+landed, read as chip integration reads a block before taking it, found the
+cases R1 to R8. None of them changes RTL or layout, and the rebuilt database
+of release 1.0 equals run 12's (see run 13 in the run table).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 33 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - The integration notes' section Power connection was empty, so an
+       integrator who put the top's M8 pairs 40 um apart got 3.6% of drop
+       where the block's 2.37% assumes 20 um.
+     - The section gives the block's M7 straps, the assumed M8 pitch, width
+       and positions, the feed points of sign-off's analysis and the result
+       at 30 and 40 um. Every .rst file of doc/, runs/ and the README is
+       parsed with warnings as errors.
+     - ``make doc-check`` in ``make test``, which also runs
+       ``doc-check-bad`` on a broken file; runs 8 and 12 for the figures
+   * - R2
+     - minor
+     - The routing script called the layout tool's own repair and wiring
+       check, and the floorplan, clock tree, extraction and constraint
+       reader used its own options. The scan shift harness was built by a
+       simulator that the project does not name.
+     - Those calls are procedures of a hook file in tools/, which the flow
+       calls by name, and the harness is built with the project simulator's
+       verilate command.
+     - run 13 (layout equal byte for byte), ``make check-scan``,
+       ``check-scan-bad``
+   * - R3
+     - serious
+     - H3 rests on the first stage of each lane reset clearing at once, but
+       mutant 19, which clears it only at the next lane edge, passed
+       test=lanestart.
+     - test=lanestart resets each lane 0.15 core cycles after one of its
+       own edges and more than two core cycles before a release on another
+       lane's marker, and requires that no release happens. A copy of the RTL
+       with mutant 19 fails it at seeds 1 to 7.
+     - test=lanestart; the mutants check of run 15
+   * - R4
+     - minor
+     - The records named a tag that the repository lacks; the worst path
+       report read hold 1.4 ps low in func and 2.8 ps high in shift against
+       sign-off; run 7's and run 12's trees were given in two orders; the
+       floorplan check's starting utilization and M7 share came from a log
+       that was committed nowhere; antenna checking, which sign-off found not
+       applicable, was missing from the list of what it did not judge; and
+       the README named neither the Python packages that ``make signoff``
+       needs nor its run time.
+     - Release 1.0 is named by its commit, with the command that tags it.
+       The worst path session reads the parasitics before the constraints,
+       as sign-off does, so the port budgets count from the same registers,
+       and reads the clock gate views without their enable condition, so the
+       gated registers are timed in shift mode. All four worst slacks now
+       equal sign-off's, and the report fails where one differs by more than
+       0.1 ps. One order (skew, then insertion), an excerpt of the check's
+       log in run 13's record, and the README's lists.
+     - ``make report-paths`` and ``report-paths-bad``; run 13
+   * - R5
+     - serious
+     - The resolved SDCs' read-back tolerance had been raised from 0.5 to
+       1.5 ps after the shift core group missed by 1.04 ps, because one
+       reference pin served all three corners.
+     - One resolved SDC per mode and corner, each written in a session of
+       that corner alone by the open timer, which picks sign-off's reference
+       registers. The tolerance is 0.5 ps again, and every path group reads
+       back within 0.05 ps.
+     - ``make views-sdc-check`` and ``views-sdc-check-bad``
+   * - R6
+     - minor
+     - The readies' budgets (425 ps out on ``s_axis_cK_tready``, 375 ps in
+       on ``m_axis_cK_tready``) had no written reason. The Gray pointer
+       bounds found their flops by name, so a renamed pointer would have
+       fallen back to one period without a word. The exception table counted
+       the pins of rows merged over both modes twice.
+     - The interface's section Port timing gives both figures (a ready
+       carries the figure of the other direction of its edge), which the SDCs
+       and the budget table now say. The constraints stop with an error
+       unless all 40 pointer bits and their 40 first stages are matched. The
+       table counts each pin once.
+     - ``make sdc-gray`` and ``sdc-gray-bad``; the exception table of the
+       integration notes
+   * - R7
+     - minor
+     - The bank model's collision check armed without a word, so a run in
+       which it never armed passed unseen.
+     - Each bank model prints a line when its check arms and fails the run
+       if it never did.
+     - every bench and gate-level run; ``make check-collision`` and
+       ``check-collision-arm-bad``
+   * - R8
+     - minor
+     - The simulation rules held long shell recipes, and the clock tree
+       script explained routine steps in sentences.
+     - The recipes call short scripts, and the clock tree script keeps
+       comments only where a step is unusual.
+     - run 13 (layout equal byte for byte)
