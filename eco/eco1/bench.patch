@@ -12,7 +12,7 @@ diff -ru a/design.json b/design.json
        "+test=closedloop",
 diff -ru a/tb/dpd_tb_pkg.sv b/tb/dpd_tb_pkg.sv
 --- a/tb/dpd_tb_pkg.sv	2026-12-23 06:34:17.090951644 +0000
-+++ b/tb/dpd_tb_pkg.sv	2026-12-23 06:51:33.356813501 +0000
++++ b/tb/dpd_tb_pkg.sv	2026-12-23 07:10:27.096339767 +0000
 @@ -562,6 +562,8 @@
      int slot_tag [RING];
      real slot_start [RING];
@@ -67,8 +67,8 @@ diff -ru a/tb/dpd_tb_pkg.sv b/tb/dpd_tb_pkg.sv
          process_lms(slot_time_hi(checked));
          if (pairs.size() > 0 && pairs[0].t_lo <= slot_time_hi(checked) && pairs[0].t_hi + BACKLOG * tc >= hold_from)
            break;
-+        // So does a host action that the model cannot place yet while a pair can start an automatic swap. The
-+        // action waits for the basis of its pairs, which is therefore stored ahead of the outputs.
++        // A host action that the model cannot place yet holds such pairs too, while a pair can start an
++        // automatic swap. The action waits for the basis of its pairs, which is therefore stored ahead.
 +        if (pairs.size() > 0 && accesses.size() > 0 && pairs[0].t_lo <= slot_time_hi(checked) &&
 +            accesses[0].t_req <= pairs[0].t_hi + BACKLOG * tc && (swap_sweeps[0] != 0 || swap_sweeps[1] != 0)) begin
 +          store_basis_ahead(now);
@@ -133,7 +133,7 @@ diff -ru a/tb/dpd_tb_pkg.sv b/tb/dpd_tb_pkg.sv
        depth = written < 128 ? written : 128;
 diff -ru a/tb/keflavik_dpd_tb.sv b/tb/keflavik_dpd_tb.sv
 --- a/tb/keflavik_dpd_tb.sv	2026-12-23 06:34:17.091045239 +0000
-+++ b/tb/keflavik_dpd_tb.sv	2026-12-23 06:34:46.627533029 +0000
++++ b/tb/keflavik_dpd_tb.sv	2026-12-23 07:10:27.095624897 +0000
 @@ -8,6 +8,9 @@
    localparam real LANE_NOMINAL_PS = 4069.0;
    localparam real CFG_PS = 8000.0;
@@ -231,7 +231,7 @@ diff -ru a/tb/keflavik_dpd_tb.sv b/tb/keflavik_dpd_tb.sv
    endtask
  
    // Watchdog, and the end of a run that cannot go on
-@@ -1235,6 +1257,86 @@
+@@ -1235,6 +1257,85 @@
    endfunction
  
    //--------------------------------------------------------------------------
@@ -242,7 +242,6 @@ diff -ru a/tb/keflavik_dpd_tb.sv b/tb/keflavik_dpd_tb.sv
 +  task automatic run_hostrate();
 +    int band;
 +    int offset;
-+    int unsigned data;
 +    int longest [2];
 +    watchdog_ps = 200.0e6;
 +    if (clocks_on) restart_core();
@@ -318,7 +317,7 @@ diff -ru a/tb/keflavik_dpd_tb.sv b/tb/keflavik_dpd_tb.sv
    // restart: twenty link restarts with skew and clock offsets
    //--------------------------------------------------------------------------
    task automatic run_restart();
-@@ -3332,16 +3434,8 @@
+@@ -3332,16 +3433,8 @@
      drain();
    endtask
  
@@ -337,7 +336,7 @@ diff -ru a/tb/keflavik_dpd_tb.sv b/tb/keflavik_dpd_tb.sv
        "workload": run_workload();
        "restart": run_restart();
        "resets": run_resets();
-@@ -3354,8 +3448,30 @@
+@@ -3354,8 +3447,30 @@
        "realign": run_realign();
        "settings": run_settings();
        "lanestart": run_lanestart();
