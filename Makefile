@@ -8,6 +8,7 @@ PYTHON ?= python3
 # Options of the whole sign-off run: it records its figures in runs/signoff.csv, and a release run
 # (SIGNOFF_FLAGS=--release) compares them with the committed record instead
 SIGNOFF_FLAGS ?= --record
+SIGNOFF_JOBS ?= 6
 
 # The flow's home, which holds the kit, and the sign-off command's SDC helper, which the constraints
 # source in every session but sign-off's own
@@ -72,23 +73,8 @@ ECO_OWN_CHECKS := check-gray check-gray-bad check-tree check-tree-bad check-scan
 	sdc-gray sdc-gray-bad
 
 signoff: flow-final eco
-	@mkdir -p $(BUILD)/signoff
-	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP) || status=1; \
-	for check in $(OWN_CHECKS); do \
-	  echo "signoff: running $$check"; \
-	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
-	done; \
-	$(SIGNOFF) run $(ECO_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)_$(ECO) || status=1; \
-	for check in eco-equiv eco-equiv-bad; do \
-	  echo "signoff: running $$check"; \
-	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
-	done; \
-	for check in $(ECO_OWN_CHECKS); do \
-	  echo "signoff: running $$check on $(ECO)"; \
-	  $(eco_make) $$check || { echo "signoff: $$check on $(ECO) failed"; status=1; }; \
-	done; \
-	exit $$status
+	@SIGNOFF=$(SIGNOFF) SIGNOFF_JOBS=$(SIGNOFF_JOBS) scripts/signoff_all.sh "$(SIGNOFF_FLAGS)" $(BUILD)/signoff \
+	  $(SIGNOFF_CONFIG) $(ECO_CONFIG) $(OWN_CHECKS) -- eco-equiv eco-equiv-bad $(ECO_OWN_CHECKS)
 
 # Record the main figures in runs/signoff.csv from the checks that make them, ahead of a release run,
 # which compares with the record and may not write it

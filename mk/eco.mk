@@ -43,7 +43,7 @@ $(ECO_FLOW)/start.odb: $(ECO_BASE)/final.odb $(ECO_BASE)/scan_swap.def
 $(ECO_FLOW)/eco.key: $(ECO_FLOW)/start.odb $(ECO_DIR)/change.tcl flow/eco_cones.tcl $(FLOW_SDC) $(FLOW_SDC_SOURCES) FORCE
 	@{ sha256sum $(ECO_FLOW)/start.odb $(ECO_DIR)/change.tcl flow/eco_cones.tcl $(FLOW_SDC) $(FLOW_SDC_SOURCES); \
 	   printf '%s\n' 'source $(FLOW_SETTINGS)' 'foreach name {flow route} { puts [lsort -stride 2 [array get layout::$$name]] }' \
-	     'foreach name [lsort [info procs flow_*]] { puts [info body $$name] }' | FLOW_RESULTS=$(ECO_FLOW) $(TCLSH) | sha256sum; } > $@.new
+	     'foreach name [lsort [info procs flow_*]] { puts [info body $$name] }' | FLOW_RESULTS=$(ECO_FLOW) SYNTH_NETLIST=$(ECO_SYNTH) $(TCLSH) | sha256sum; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_FLOW)/eco.odb: $(ECO_FLOW)/eco.key
