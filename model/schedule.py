@@ -10,11 +10,14 @@ CFG_NS = 8
 CORE_NS = 1000 / CORE_MHZ
 PAIR_FIFO_DEPTH = 8
 
-# Host bank accesses are taken while the band's residual FIFO holds at most this many pairs
-HOST_LEVEL_LIMIT = 2
+# Host bank accesses and commanded swaps are admitted while the band's residual FIFO holds at most this many pairs
+HOST_LEVEL_LIMIT = 1
 
 # Spread of a pair's push cycle about an even sequence: lane edge, core edge and synchronizer
 PUSH_SPREAD = 6
+
+# A word may come one lane cycle (4.32 core cycles) early, which moves its push up to five core edges
+PUSH_EARLY = 5
 
 INIT, RUN, HOST, SWAP = "INIT", "RUN", "HOST", "SWAP"
 AGE_LIMIT = 31
@@ -27,7 +30,7 @@ def pair_period(ppm=100):
 
 
 def access_taken(level, limit=HOST_LEVEL_LIMIT):
-    """A waiting host bank access is taken in a cycle in which the FIFO holds level pairs."""
+    """A waiting host bank access or swap command is admitted in a cycle in which the FIFO holds level pairs."""
     if limit is None:
         return True
     return level <= limit
@@ -59,8 +62,8 @@ class EngineSchedule:
 
     Each call of step() is one core cycle. The inputs are the FIFO push of the
     cycle, a one-cycle host request pulse and a one-cycle swap command. limit is
-    the FIFO level at which a waiting host access is taken (None for release 1.0,
-    which takes every request at once).
+    the FIFO level at which a waiting host access or swap command is admitted
+    (None for release 1.0, which admits every request at once).
     """
 
     def __init__(self, taps=2, limit=HOST_LEVEL_LIMIT, swap_sweeps=0, enable=True, ready=True):
@@ -81,6 +84,7 @@ class EngineSchedule:
         self.sweep_end = False
         self.sweeps_since_swap = 0
         self.swap_commanded = False
+        self.command_waiting = False
         self.swap_due = False
         self.host_waiting = False
         self.host_pending = False
@@ -146,10 +150,16 @@ class EngineSchedule:
         if host_ack:
             self.events.append((self.cycle + 1, "ack", level))
 
+        # Admit a waiting swap command only with room in the FIFO
+        commands = swap_command or self.command_waiting
+        command_admitted = commands and access_taken(level, self.limit)
+        if command_admitted:
+            self.events.append((self.cycle, "command", level))
+
         # Count sweeps and keep the swap requests
         sweeps_done = self.sweeps_since_swap + int(self.sweep_end)
         swap_due_now = self.swap_sweeps != 0 and sweeps_done >= self.swap_sweeps and sweeps_done >= 2
-        swap_commanded = swap_command or (self.swap_commanded and not (swap_start and not due_ready))
+        swap_commanded = command_admitted or (self.swap_commanded and not (swap_start and not due_ready))
         swap_due = self.state != SWAP and not (swap_start and due_ready) and (self.swap_due or swap_due_now)
         sweep_end = start and self.position == self.positions - 1
         if swap_start:
@@ -216,6 +226,7 @@ class EngineSchedule:
         self.sweep_end = sweep_end
         self.sweeps_since_swap = sweeps_since_swap
         self.swap_commanded = swap_commanded
+        self.command_waiting = commands and not command_admitted
         self.swap_due = swap_due
         self.host_waiting = requested and not taken and self.limit is not None
         self.host_pending = host_pending
@@ -263,3 +274,39 @@ def run_accesses(schedule, arrivals, requests, cycles, write=False, gap=0, swaps
             if gap:
                 pending.insert(0, cycle + 1 + gap)
     return waits
+
+
+def run_program(schedule, arrivals, first, program, cycles, gap, command_gap=None):
+    """Drive the schedule with push cycles and a repeated program of host requests.
+
+    program holds read, write and command steps. Each access is followed by the next
+    request gap cycles after its acknowledge, and each COMMAND swap write, which the
+    port acknowledges without the engine, command_gap cycles after it reaches the
+    engine. Return each access's (request, ack) cycles and each command's (request,
+    swap start) cycles.
+    """
+    pushes = set(arrivals)
+    command_gap = gap if command_gap is None else command_gap
+    waits, delays, commands = [], [], []
+    next_request, step, request_cycle = first, 0, None
+    for cycle in range(cycles):
+        kind = None
+        if request_cycle is None and cycle == next_request:
+            kind = program[step % len(program)]
+            step += 1
+            if kind == "command":
+                commands.append(cycle)
+                next_request = cycle + command_gap
+            else:
+                request_cycle = cycle
+        swaps = len(schedule.swaps)
+        acked = schedule.step(push=cycle in pushes, host_req=kind in ("read", "write"), host_write=kind == "write",
+                              swap_command=kind == "command")
+        if len(schedule.swaps) > swaps and commands and not (schedule.swap_commanded or schedule.command_waiting):
+            delays.extend((request, cycle) for request in commands)
+            commands = []
+        if acked:
+            waits.append((request_cycle, cycle + 1))
+            request_cycle = None
+            next_request = cycle + 1 + gap
+    return waits, delays

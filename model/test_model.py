@@ -16,12 +16,13 @@ from model.deskew import Deskew, marker_log2_field, marker_period, pairing_base
 from model.device import (BANK, COMMAND, CTRL, LMS_CFG, MARKER_LOG2, MARKER_PHASE, STATUS, Device,
                           bank_offset)
 from model.fixed import MASK32, pack, rnd, sat16, sat32, unpack
-from model.host_wait import derived_limit, level_rise, wait_bound, window_count
+from model.host_wait import (arrivals, backlog_wait, command_delay, derived_limit, level_rise, sequence_rise,
+                             wait_bound, window_count)
 from model.lms import DelayLine, LmsEngine, bank_address, coefficient16, gradient, rotate, sample_valid
 from model.loop import PimLoop, random_pim, rotation_for, run_closed_loop
 from model.nco import NCO_TABLE, nco_entry, quarter_lookup, quarter_table
-from model.schedule import (HOST_LEVEL_LIMIT, PAIR_FIFO_DEPTH, EngineSchedule, access_taken, pair_period,
-                            port_cycles, regular_arrivals, run_accesses)
+from model.schedule import (HOST_LEVEL_LIMIT, PAIR_FIFO_DEPTH, PUSH_EARLY, EngineSchedule, access_taken,
+                            pair_period, port_cycles, regular_arrivals, run_accesses, run_program)
 
 
 # Rounding and saturation
@@ -919,8 +920,8 @@ def test_pair_period_at_100_ppm():
 
 
 def test_access_taken_at_the_limit():
-    assert HOST_LEVEL_LIMIT == 2
-    assert [access_taken(level) for level in range(PAIR_FIFO_DEPTH + 1)] == [True] * 3 + [False] * 6
+    assert HOST_LEVEL_LIMIT == 1
+    assert [access_taken(level) for level in range(PAIR_FIFO_DEPTH + 1)] == [True] * 2 + [False] * 7
     assert all(access_taken(level, None) for level in range(PAIR_FIFO_DEPTH + 1))
 
 
@@ -942,7 +943,7 @@ def test_access_waits_after_the_last_pair_drains():
 def test_waiting_access_lets_pairs_and_a_swap_go():
     schedule = EngineSchedule(swap_sweeps=2)
     schedule.fifo.extend([False] * 6)
-    waits = run_accesses(schedule, regular_arrivals(60, PAIR_CYCLES, 0.0, 3), [2], 500)
+    waits = run_accesses(schedule, regular_arrivals(240, PAIR_CYCLES, 0.0, 3), [2], 2000)
     taken = [(cycle, level) for cycle, kind, level in schedule.events if kind == "taken"]
     assert len(waits) == 1 and len(taken) == 1 and taken[0][1] <= HOST_LEVEL_LIMIT
     assert len([start for start in schedule.starts if start < taken[0][0]]) >= 9
@@ -977,6 +978,8 @@ def test_limit_keeps_every_pair_under_back_to_back_reads():
         schedule, waits = back_to_back(HOST_LEVEL_LIMIT, 6, seed)
         longest = max(ack - request for request, ack in waits)
         assert schedule.overflows == [] and len(waits) > 5 and longest <= 1416
+        schedule, waits = back_to_back(2, 6, seed)
+        assert schedule.overflows == [] and max(ack - request for request, ack in waits) <= 1416
 
 
 def test_limit_of_three_drops_pairs_with_spread_arrivals():
@@ -988,13 +991,81 @@ def test_limit_of_three_drops_pairs_with_spread_arrivals():
 def test_window_count_of_the_worst_take():
     assert window_count(61) == 8 and window_count(60) == 7
     assert level_rise(2, False) == (6, (54, [24, 30, 56, 62]))
+    assert level_rise(2, False, early=PUSH_EARLY) == (7, (49, [24, 50, 56, 62]))
 
 
 def test_derived_limit_and_waits():
     limit, rises = derived_limit()
-    assert limit == HOST_LEVEL_LIMIT
+    assert limit == 2
     assert rises[(0, False)][0][0] == 4
     assert wait_bound(2, False) == (1416, 1390, 26)
     assert wait_bound(2, True)[0] == 1278
     assert wait_bound(3, False)[0] == 172
     assert port_cycles(1416) == 173 and port_cycles(172) <= 32
+
+
+def early_program(limit, program, seed, sweeps=2, cycles=30000):
+    schedule = EngineSchedule(limit=limit, swap_sweeps=sweeps)
+    first = 300 + random.Random(seed).randint(0, 200)
+    waits, delays = run_program(schedule, arrivals("early", seed, cycles), first, program, cycles, 40)
+    return schedule, waits, delays
+
+
+def test_limit_of_two_drops_pairs_with_early_words():
+    dropped = sum(len(early_program(2, ("read",), seed)[0].overflows) for seed in range(6))
+    kept = sum(len(early_program(HOST_LEVEL_LIMIT, ("read",), seed)[0].overflows) for seed in range(6))
+    print(f"back-to-back reads with early words: limit 2 drops {dropped}, limit 1 drops {kept}")
+    assert dropped and not kept
+
+
+def test_command_waits_for_room():
+    for limit, admitted in ((HOST_LEVEL_LIMIT, False), (None, True)):
+        schedule = EngineSchedule(limit=limit)
+        schedule.fifo.extend([False] * 6)
+        schedule.step(swap_command=True)
+        assert schedule.swap_commanded == admitted and schedule.command_waiting != admitted
+    schedule = EngineSchedule()
+    schedule.fifo.extend([False] * 6)
+    run_accesses(schedule, regular_arrivals(4, 30.0, 0.0, 200), [], 120, swaps=[1])
+    command = [(cycle, level) for cycle, kind, level in schedule.events if kind == "command"]
+    assert len(command) == 1 and command[0][0] > 1 and command[0][1] <= HOST_LEVEL_LIMIT
+    assert schedule.swaps and schedule.swaps[0] > command[0][0]
+
+
+def test_command_meeting_a_due_swap_runs_two_swaps():
+    # The command comes while a due swap waits for the last pair of the sweep to drain
+    schedule = EngineSchedule(limit=None, swap_sweeps=2)
+    swaps = []
+    for cycle in range(400):
+        while schedule.level < 4:
+            schedule.fifo.append(False)
+        due = schedule.swap_due and schedule.state == "RUN"
+        schedule.step(swap_command=due and not swaps)
+        if due and not swaps:
+            swaps.append(cycle)
+    assert schedule.swaps[:3] == [61, 82, 150]
+
+
+def test_single_and_paired_admissions():
+    assert sequence_rise(2, "command", None, delays=[0])[0] == 7
+    assert sequence_rise(0, "command", None, delays=[0])[0] == 5
+    assert sequence_rise(2, "read", "command", delays=[20, 40, 80])[0] == 7
+    assert sequence_rise(2, "command", "read", delays=[0])[0] == 8
+    assert sequence_rise(0, "command", "read", delays=[0])[0] == 5
+
+
+def test_command_and_access_admitted_together_drop_a_pair():
+    # A read and a waiting command admitted in one cycle before a due swap stall the engine for 53 cycles
+    schedule, _, _ = early_program(HOST_LEVEL_LIMIT, ("read", "command"), 0)
+    admitted = [cycle for cycle, kind, _ in schedule.events if kind == "command"]
+    taken = {cycle for cycle, kind, _ in schedule.events if kind == "taken"}
+    print(f"read with a waiting command: {len(schedule.overflows)} pairs dropped, first at {schedule.overflows[0]}")
+    assert schedule.overflows and any(cycle in taken for cycle in admitted)
+    assert not early_program(0, ("read", "command"), 0)[0].overflows
+
+
+def test_waits_with_early_words():
+    assert wait_bound(2, False, early=PUSH_EARLY) == (1688, 1662, 26)
+    assert wait_bound(3, False, early=PUSH_EARLY)[0] <= 32 * 8 / 0.9411
+    assert backlog_wait("frozen", False) == 112 and backlog_wait("link down", False) == 85
+    assert backlog_wait("link down", False, limit=2) == 79
