@@ -509,13 +509,19 @@ by a mismatch of the marker check until a match or a re-latch, as the
 interface gives. A pair already started when the engine is disabled or frozen
 completes.
 
+A slip freeze tags the pairs as they enter the residual FIFO. It discards the
+pair of the mismatching marker and every later pair up to the next marker,
+whose pair is used whether it matches or re-latches. The pairs that entered
+the FIFO before the mismatching marker are processed as usual.
+
 Swap
 ----
 
 A swap is requested by COMMAND swap, or it becomes due after SWAP_SWEEPS
 completed sweeps since the last swap. SWAP_SWEEPS = 0 leaves swaps to the host,
-and 1 counts as 2. A commanded swap starts at the next pair boundary once the
-update pipeline is empty, whatever p is. An automatic swap starts at a sweep
+and 1 counts as 2. A COMMAND swap is admitted as section Bank initialization
+and host access gives, and once admitted it starts at the next pair boundary
+once the update pipeline is empty, whatever p is. An automatic swap starts at a sweep
 boundary (p = 0) once the pipeline is empty. While the engine is disabled or
 frozen, a pending swap of either kind starts once the pipeline is empty. No
 swap therefore waits for a stopped link or a disabled engine to run again.
@@ -557,16 +563,23 @@ discarded. A host bank access waits for bank_ready, because an access served
 earlier would read a word not yet cleared, and the clearing would overwrite a
 write.
 
-After that, the engine takes a host bank access in the first cycle in which
-its band's residual FIFO holds at most two pairs, as its write and read
-pointers stand in that cycle. While the access waits for that, the engine goes
-on starting pairs, and a swap that falls due or is commanded goes ahead as if
-no access were waiting. Once taken, the access holds new pairs off, lets the
-update pipeline drain and is served before a pending swap starts. A disabled
-or frozen engine pops its pairs as they come, and a link that is down brings
-none, so the FIFO then holds at most one pair and the access is taken at once.
+After that, the engine admits a host bank access or a COMMAND swap in the first
+cycle in which its band's residual FIFO holds at most one pair
+(``HOST_LEVEL_LIMIT`` = 1), as its write and read pointers stand in that cycle.
+A request that is not yet admitted waits in the engine, a swap command in
+``command_waiting``, and the engine goes on starting pairs meanwhile. An
+automatic swap is never held back by the limit, because the sweep count
+already bounds it. An admitted access holds new pairs off, lets the update
+pipeline drain and is served before a pending swap starts. An admitted command
+sets the swap request (``swap_commanded``) and starts as section Swap gives.
 The interface gives the outcome of every access that meets an update or a
 swap.
+
+A disabled engine pops a pair in every cycle, and a loss of alignment empties
+the FIFO, so the FIFO then holds at most one pair and a request is admitted at
+once. A slip freeze and a link that stops sending without a loss of alignment
+leave the pairs already in the FIFO to be processed, so a request waits for
+them (section Host access wait).
 
 Release 1.0 took every access at once. Each access cost the engine up to 19
 cycles, and at the minimum swap interval the engine has about one spare
@@ -574,120 +587,189 @@ cycle in 69, so in release 1.0 host bank accesses during adaptation faster than
 about one per 1,000 core cycles filled the residual FIFO, which then dropped
 pairs and set res_overflow. At a swap interval of three sweeps the rate was
 about one access per 180 cycles, and with automatic swaps off about one per 70.
-With the limit, host bank accesses at any rate drop no pair, and the host sees
+With the limit, host bank accesses and COMMAND swaps at any rate drop no pair,
+except in the case at the end of section Host access limit, and the host sees
 a longer acknowledge instead.
 
 Host access limit
 -----------------
 
-The limit of two pairs follows from the FIFO depth of eight, the time that an
-access costs the engine and the arrival of pairs, at TAPS = 2.
+The limit of one pair follows from the FIFO depth of eight, the time that an
+access or a commanded swap costs the engine, and the arrival of pairs. The rule,
+the limit and the wait table are derived for TAPS = 2, the configuration that is
+built.
 
 Pairs arrive at the lane word rate, which is locked to the transmit clock.
 Taken 100 ppm fast against ``core_clk`` as a margin, it gives a pair every
-1062.5 / (122.88 x 1.0001) = 8.6458 core cycles on average. Each word waits up to one lane cycle (4.3 core cycles) for an edge of
-its lane clock, and the pointer that announces it is taken at the first or the
-second core edge, so a pair enters the FIFO up to 6 cycles later than in an
-even sequence. This assumes a PHY that sends each word at the first lane edge
-after its even pacing, which is what holding ``laneK_valid`` low on the spare
-cycles gives. A pair counts in the FIFO level three cycles after the lanes are
-popped (two deskew stages and the push), so the pairs popped just before a take
-are not yet counted, and the derivation counts them as arrivals after it.
+1062.5 / (122.88 x 1.0001) = 8.6458 core cycles on average. Each word waits up
+to one lane cycle (4.3 core cycles) for an edge of its lane clock, and the
+pointer that announces it is taken at the first or the second core edge, so a
+pair enters the FIFO up to 6 cycles later than in an even sequence. Because
+``laneK_valid`` may be high on consecutive cycles, the PHY can also send a word
+one lane cycle before its even time, as the elastic-buffer budget in section
+Lanes and deskew allows, and that pair enters up to 5 cycles early. A pair
+counts in the FIFO level three cycles after the lanes are popped (two deskew
+stages and the push), so the pairs popped just before an admission are not yet
+counted, and the derivation counts them as arrivals after it.
 
-The pair that started last can start in the very cycle that takes the access.
+The pair that started last can start in the very cycle that admits the access.
 Its updates are written 19 cycles later, and only then is the access served. A
 read is issued in the access's first cycle, passes the macro and the wrapper's
 read register, is acknowledged in the fifth cycle and lets pairs start again in
 the sixth, 25 cycles after the last pair started. A write is acknowledged in
 the third cycle, and pairs start in the fourth, 23 cycles after the last pair.
 Against the normal spacing of six, an access therefore costs the engine 19
-cycles (17 for a write).
+cycles (17 for a write). A commanded swap costs 20 cycles, as section Swap
+gives. When it meets an automatic swap that is due and waits for the drain,
+the two run back to back, and no pair starts for 46 cycles after the
+admission.
 
-The FIFO fills most when the access is taken one cycle after a pair has started
-and two sweep positions before an automatic swap. No pair starts in the next
-24 cycles, then two pairs start six cycles apart, and the second drains into
-the swap, so the next pair starts 56 cycles after the take. A pair whose push
-the spread moves past the take counts after it, so the pairs that enter up to
-that start are those of an even sequence within 61 cycles. Eight pairs span
-seven gaps, 60.5 cycles, so at most eight enter while two leave, and the level
-rises by at most six above its value at the take. Each later stretch of eight
+The FIFO fills most when an access is admitted one cycle after a pair has
+started and two sweep positions before an automatic swap. No pair starts in
+the next 24 cycles, then one pair starts and drains into the swap, and the
+next pair starts 50 cycles after the admission. Up to that start, the pairs
+that can have entered are those of an even sequence within 49 + 6 + 5 + 1 = 61
+cycles. Eight pairs span seven gaps, 60.5 cycles, so at most eight enter while
+one leaves, and the level rises by at most seven above its value at the
+admission. A commanded swap that meets a due automatic swap also gives seven,
+from the pairs of 52 cycles with none leaving. Each later stretch of eight
 pairs and a swap takes 68 cycles against 69.17 cycles of arrivals, so the level
-rises no further. With eight entries the limit is 8 − 6 = 2. Other take phases
-raise the level by less, and with automatic swaps off the rise is four.
+rises no further. With eight entries the limit is 8 − 7 = 1. A write raises the
+level by at most six, and with automatic swaps off every request raises it by
+at most five.
+
+The register port carries one request at a time, so a COMMAND swap written
+after a bank access reaches the engine after the access's acknowledge. Once it
+is admitted, the count from its own admission applies, and the calculation
+gives at most seven for every gap after the acknowledge. A bank access written
+after a COMMAND swap is admitted on its own in the same way, as long as the
+command was admitted when it arrived.
+
+A command that is not yet admitted is a known limit of release 1.1. The access
+that follows it can then be admitted in the same cycle or up to three cycles
+later. The access is served first, then the due automatic swap and the
+commanded swap, so no pair starts for 52 cycles, and the level rises by eight
+at every automatic swap interval. This sequence would need a limit of zero,
+and with words one lane cycle early the simulation drops pairs in it. With
+automatic swaps off the rise is five, and the sequence keeps every pair.
+
+At TAPS = 3 and 4 a swap is longer, and a single request raises the level by 9
+and 11 with words one lane cycle early, which is more than the eight entries.
+No limit then keeps every pair, and the constant is not changed for them.
 
 The schedule calculation (``python3 -m model.host_wait``) repeats this count
-for every take phase, swap interval and access kind, with the engine's
-cycle-level schedule from the reference model, and prints the rise.
+for every admission phase, swap interval, request kind and pair of an access
+and a command up to 120 cycles apart, with the engine's cycle-level schedule
+from the reference model, and prints the rise. It exits with an error while the
+derived limit is below ``HOST_LEVEL_LIMIT`` or a simulated program drops a
+pair, which the case above does.
 
 Host access wait
 ----------------
 
 The wait of a host bank access runs from the cycle in which its request reaches
 the engine to the engine's acknowledge. It is longest for an access that
-follows another one to the same band as soon as the register port allows. The
-previous access was taken with at most two pairs in the FIFO and may have left
-up to eight, and the engine makes up its 19 cycles only from its spare time,
-which at a swap interval of two sweeps is 8 x 8.6458 − 68 = 1.17 cycles per 68.
-The level therefore falls back to two only after about 16 swaps.
+follows another request to the same band as soon as the register port allows.
+The previous request was admitted with at most one pair in the FIFO and may
+have left up to eight, and the engine makes up its 19 cycles only from its
+spare time, which at a swap interval of two sweeps is 8 x 8.6458 − 68 = 1.17
+cycles per 68. With words one lane cycle early, the level can therefore stay above
+one for up to 1,662 cycles, about 24 swaps.
 
-The table gives the longest waits from the schedule calculation. It takes the
-previous access at every phase of the engine's schedule, with the FIFO never
+Between the engine's acknowledge and the next request that reaches the engine,
+the handshake crosses between the clocks four times: the acknowledge rises to
+the port, the lowered request reaches the core, the lowered acknowledge
+returns, and the new request reaches the core. Each crossing takes at least
+two cycles of the receiving clock in ``dpd_sync``, and the host needs at least
+one ``cfg_clk`` edge to answer each change of ``reg_ack``. The gap is therefore
+at least six ``cfg_clk`` cycles and four core cycles, 55 core cycles, and the
+calculation takes 40. After a register port reset the port forwards a held
+request as soon as it sees busy and acknowledge low, about 20 core cycles after
+the old access's acknowledge. The table excludes that first access, and the
+driver time-out in the interface covers it (1,708 core cycles at a gap of 20,
+at a swap interval of two sweeps).
+
+The table gives the longest waits from the schedule calculation. It admits the
+previous request at every phase of the engine's schedule, with the FIFO never
 running dry and the pairs counted as for the limit, and lets the next request
-reach the engine 40 or more cycles after the previous acknowledge (the register
-port needs more than 50). The next access is taken at the latest in the first
-cycle in which the level cannot exceed two. The figures at ``reg_ack`` add the
-register port's own latency: one ``cfg_clk`` edge takes ``reg_req``, the
-request reaches the engine within five core cycles, the acknowledge leaves the
-core two core cycles after the engine's, and four ``cfg_clk`` edges take it to
-``reg_ack``. The last column gives the longest read wait that a simulation of
-back-to-back accesses with the same schedule found, over 64 random phases each
-of even, spread and lane-paced arrivals. No pair was dropped in any of them.
+reach the engine 40 or more cycles after the previous acknowledge, or after the
+command for a COMMAND swap. The next request is admitted at the latest in the
+first cycle in which the level cannot exceed one. The figures at ``reg_ack``
+add the register port's own latency: one ``cfg_clk`` edge takes ``reg_req``,
+the request reaches the engine within five core cycles, the acknowledge leaves
+the core two core cycles after the engine's, and four ``cfg_clk`` edges take it
+to ``reg_ack``. The read figure at ``reg_ack`` is that of the longer of the two
+read waits. The last column runs from the command reaching the engine after a
+bank access to the start of its swap.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 13 13 13 13 26
+   :widths: 16 12 12 14 14 14 18
 
    * - LMS_CFG swap_sweeps
-     - Read (core cycles)
-     - Write (core cycles)
+     - Read after a read (core cycles)
+     - Write after a write (core cycles)
+     - Read after a COMMAND swap (core cycles)
      - Read at ``reg_ack`` (``cfg_clk`` cycles)
      - Write at ``reg_ack`` (``cfg_clk`` cycles)
-     - Longest simulated read (core cycles)
+     - COMMAND swap to its start (core cycles)
    * - 1 or 2
-     - 1,416
-     - 1,278
-     - 173
-     - 157
-     - 1,277
+     - 1,688
+     - 1,550
+     - 1,979
+     - 239
+     - 189
+     - 1,702
    * - 3
-     - 172
-     - 170
-     - 27
-     - 26
-     - 169
-   * - 4
-     - 172
-     - 102
-     - 27
-     - 18
-     - 101
-   * - 5 and more
-     - 110
-     - 102
-     - 19
-     - 18
-     - 101
-   * - 0, automatic swaps off
+     - 252
+     - 244
+     - 283
      - 40
-     - 38
+     - 35
+     - 266
+   * - 4
+     - 184
+     - 182
+     - 215
+     - 32
+     - 28
+     - 198
+   * - 5
+     - 122
+     - 114
+     - 215
+     - 32
+     - 20
+     - 136
+   * - 6 and more
+     - 122
+     - 114
+     - 153
+     - 24
+     - 20
+     - 136
+   * - 0, automatic swaps off
+     - 52
+     - 44
+     - 82
+     - 16
      - 11
-     - 11
-     - 33
+     - 47
 
-The row of 5 and more holds for the intervals 5, 6, 8 and 16 that the
-calculation covers. While the engine is disabled or frozen, or its lanes are
-down, a read waits 6 and a write 4 core cycles, 7 ``cfg_clk`` cycles at
-``reg_ack``. After a core reset an access also waits for bank_ready.
+The row of 6 and more holds for the intervals 6, 8 and 16 that the
+calculation covers. A simulation of back-to-back reads, writes, and reads each
+followed by a COMMAND swap, with even, spread, lane-paced and early arrivals,
+found no wait above the table. It dropped pairs only in the case of a command
+that is not yet admitted (section Host access limit), at a swap interval of two
+sweeps.
+
+While the engine is disabled, or after a loss of alignment, a read waits 6 and
+a write 4 core cycles, 7 ``cfg_clk`` cycles at ``reg_ack``. These are also the
+waits of any stopped engine once the FIFO holds at most one pair. A slip
+freeze or a link that stops sending can begin with a full FIFO. A read then
+waits up to 112 core cycles after a slip and 85 after the link stops (19 and
+16 ``cfg_clk`` cycles at ``reg_ack``), and a write 110 and 83. After a core
+reset an access also waits for bank_ready.
 
 Lanes and deskew
 ================
@@ -803,7 +885,11 @@ a switch pulse takes every tap from the swap that pulsed, and that every host
 access and commanded swap completes. It leaves out the second carrier, the
 further taps, the data width, the half-word mask and the update arithmetic,
 the bridge handshake, automatic swaps, the disabled and frozen states, the
-skip rule, and the residual FIFO beyond one waiting pair.
+skip rule, and the residual FIFO beyond one waiting pair. Its level therefore
+never exceeds the admission limit, so every access and command in it is admitted
+at once. The waiting state is outside the model, with a swap that overtakes a
+waiting access and the liveness of a waiting request. The schedule calculation
+of section Host access limit covers them.
 
 The counterexamples gave the rules below. Every rule is part of the design,
 and the bench run named in the table covers it.
