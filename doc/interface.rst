@@ -368,10 +368,13 @@ whenever all four buffers hold a word. Lanes 0 and 1 form a band 0 pair, and
 lanes 2 and 3 a band 1 pair. Pair r (r = 0 for the markers) goes into the
 band's eight-pair residual FIFO with its base S_BASE + 2r. A pair that meets a
 full residual FIFO is dropped and sets STATUS res_overflow of its band. This
-never happens in normal traffic, and host bank accesses at any rate do not
-cause it, because each one waits until its band's FIFO has room for the time
-that it costs the engine (Keflavik-DPD specification, section Host access
-limit). In release 1.0 host bank accesses during adaptation could fill the FIFO
+never happens in normal traffic. Host bank accesses and COMMAND swaps at any
+rate do not cause it either, because each one waits until its band's FIFO
+holds at most one pair (Keflavik-DPD specification, section Host access
+limit). The one exception is a known limit of release 1.1. A COMMAND swap that
+is not yet admitted when the next bank access of its band arrives can be
+admitted together with it, and with an automatic swap due, such a sequence can
+drop a pair when words come one lane cycle early. In release 1.0 host bank accesses during adaptation could fill the FIFO
 when they came faster than about one per 1,000 core cycles at the minimum swap
 interval.
 
@@ -451,12 +454,14 @@ or for room in the residual FIFO, and a capture read that waits for a free
 cycle of the capture buffer.
 
 The exception is a bank access of a band that adapts with an automatic swap
-every two sweeps (LMS_CFG swap_sweeps of 1 or 2). Such an access waits until
-the engine has made up the time of the previous access, and it is acknowledged
-within 173 ``cfg_clk`` cycles (1.38 us). The Keflavik-DPD specification
-(section Host access wait) derives both bounds. Your driver's time-out must
-allow these bounds, and twice them for the first access after a register port
-reset, which can wait for the access that the reset interrupted. Release 1.0
+every three sweeps or fewer (LMS_CFG swap_sweeps of 1 to 3). Such an access
+waits until the engine has made up the time of the previous access or COMMAND
+swap. It is acknowledged within 239 ``cfg_clk`` cycles (1.91 us) at
+swap_sweeps of 1 or 2 and within 40 at 3. The Keflavik-DPD specification
+(section Host access wait) derives these bounds. Your driver's time-out must
+allow them, and twice them (478 ``cfg_clk`` cycles at swap_sweeps of 1 or 2)
+for the first access after a register port reset, which can wait for the
+access that the reset interrupted. Release 1.0
 acknowledged every access within 32 ``cfg_clk`` cycles, and its faster bank
 accesses could drop pairs instead.
 
@@ -948,31 +953,45 @@ resource.
    * - Case
      - Outcome
    * - Host bank access and LMS updates
-     - The access waits until its band's residual FIFO holds at most two
-       pairs, and the engine takes pairs meanwhile. The access is then served
-       while the engine is between pairs with its update pipeline empty. A
-       read sees every update of earlier pairs and none of later ones. A host
-       write to the standby page is kept, and later updates add to the
-       written value. The I and Q halves are separate accesses, so an update
-       can fall between them. To load a word or a set with no update in
-       between, you clear the band's lms_enable first.
+     - The access is admitted once its band's residual FIFO holds at most one
+       pair, and the engine goes on with its pairs meanwhile. The access is
+       then served while the engine is between pairs with its update pipeline
+       empty. A read sees every update of earlier pairs and none of later
+       ones. A host write to the standby page is kept, and later updates add
+       to the written value. The I and Q halves are separate accesses, so an
+       update can fall between them. To load a word or a set with no update
+       in between, you clear the band's lms_enable first.
    * - Host bank access and a swap
-     - An access that still waits for room in the residual FIFO holds no swap
-       back, so a swap that falls due or is commanded goes ahead. An access that
-       the engine has taken when a swap becomes due is served first. An access
-       that is taken during a swap is served once the swap has completed.
+     - An access that is not yet admitted holds no swap back, so a swap that
+       falls due or an admitted COMMAND swap goes ahead. An access that is
+       admitted when a swap becomes due is served first. An access that is
+       admitted during a swap is served once the swap has completed. At a
+       swap interval of two sweeps an access can wait through about 24 swaps,
+       so swaps can fall between the I and Q halves of one word. A
+       consistent read of either page needs the band's lms_enable cleared
+       first.
+   * - COMMAND swap and a full residual FIFO
+     - The command is admitted once its band's residual FIFO holds at most
+       one pair, and until then it waits in the engine. Commands that arrive
+       while one waits are merged with it. An automatic swap is never held
+       back. A command and a bank access that wait together are admitted in
+       the same cycle, and the access is served first.
    * - Host bank access waiting for room, and a release, a lane restart, a
        lane reset or a loss of alignment
      - The restart, reset or loss empties the residual FIFO, so the access is
-       taken at once and served without waiting for the link. After a release
-       the FIFO starts empty.
-   * - Host bank access waiting for room, and a freeze
-     - A frozen engine discards its pairs as they reach the head of the
-       residual FIFO, so the FIFO empties and the access is taken.
+       admitted at once and served without waiting for the link. After a
+       release the FIFO starts empty.
+   * - Host bank access waiting for room, and a slip freeze
+     - The pairs that entered the residual FIFO before the mismatching marker
+       are processed as usual. The freeze discards the marker's pair and every
+       later pair up to the next marker as they reach the head of the FIFO, so
+       the FIFO empties and the access is admitted, at most 112 core cycles
+       after the request for a read.
    * - Core reset or register port reset while a host bank access waits
-     - A core reset ends the access as one that the core had taken (section
-       Resets): ``reg_ack`` rises with ``reg_rdata`` 0, and a waiting write is
-       not performed. A register port reset leaves the access waiting in the
+     - A core reset ends the access as one that the core had taken in the
+       meaning of section Resets, whether or not the engine had admitted it:
+       ``reg_ack`` rises with ``reg_rdata`` 0, and a waiting write is not
+       performed. A register port reset leaves the access waiting in the
        core. It completes there and its result is discarded, and the port
        forwards the next request only after it.
    * - Host bank access and bank initialization
@@ -1005,6 +1024,11 @@ resource.
        swap has completed. Requests that arrive while one is kept are merged
        with it. Every swap, from either source, leaves the engine at the start
        of a sweep and restarts the count of sweeps for the automatic swap.
+   * - COMMAND swap admitted while an automatic swap is due and waits for the
+       update pipeline to drain
+     - The two are not merged. The automatic swap runs first and the
+       commanded one follows as soon as it has completed, so two swaps run
+       back to back and the second holds pairs off for about 20 more cycles.
    * - COMMAND swap in the middle of a sweep
      - The swap starts once the pair in progress has completed, whether the
        engine runs, is disabled or is frozen. The updates already made in that
