@@ -47,9 +47,12 @@ def saturated(sweeps, write, take, horizon, taps=2):
     return starts, ack
 
 
-def saturated_run(sweeps, kind, take, end, taps=2):
-    """Saturated engine with a request of kind (read, write or command) admitted at cycle take."""
-    schedule = EngineSchedule(taps=taps, limit=None, swap_sweeps=sweeps)
+def saturated_run(sweeps, kind, take, end, taps=2, merge=True):
+    """Saturated engine with a request of kind (read, write or command) admitted at cycle take.
+
+    With merge, a swap that starts serves a pending command, as in release 1.1.
+    """
+    schedule = EngineSchedule(taps=taps, limit=None, swap_sweeps=sweeps, merge=merge)
     for cycle in range(end):
         admit(schedule, kind if cycle == take else None)
     return schedule
@@ -95,7 +98,7 @@ def pair_delays(limit=120):
     return list(range(0, 61)) + list(range(64, limit + 1, 4))
 
 
-def sequence_rise(sweeps, first, second, delays=None, early=PUSH_EARLY, taps=2, horizon=400):
+def sequence_rise(sweeps, first, second, delays=None, early=PUSH_EARLY, taps=2, horizon=400, merge=True):
     """Largest rise after two requests admitted one after the other, over every phase and delay.
 
     The delay runs from the first request's acknowledge for an access and from its
@@ -106,7 +109,7 @@ def sequence_rise(sweeps, first, second, delays=None, early=PUSH_EARLY, taps=2, 
     delays = pair_delays() if delays is None else delays
     worst = (-1, None)
     for take in take_phases(sweeps, taps):
-        warm = EngineSchedule(taps=taps, limit=None, swap_sweeps=sweeps)
+        warm = EngineSchedule(taps=taps, limit=None, swap_sweeps=sweeps, merge=merge)
         for _ in range(take):
             admit(warm, None)
         for delay in delays:
@@ -132,7 +135,8 @@ def sequence_rise(sweeps, first, second, delays=None, early=PUSH_EARLY, taps=2, 
     return worst
 
 
-def wait_bound(sweeps, write, limit=HOST_LEVEL_LIMIT, horizon=4000, early=0, previous=None, gap=SHORTEST_GAP):
+def wait_bound(sweeps, write, limit=HOST_LEVEL_LIMIT, horizon=4000, early=0, previous=None, gap=SHORTEST_GAP,
+               merge=True):
     """Longest engine wait of an access requested at least gap cycles after the previous request ended at the port.
 
     The previous request (an access of the same kind unless previous names one) was
@@ -143,17 +147,17 @@ def wait_bound(sweeps, write, limit=HOST_LEVEL_LIMIT, horizon=4000, early=0, pre
     """
     kind = "write" if write else "read"
     previous = previous or kind
-    room_wait = room_delay(sweeps, previous, horizon, early, gap)
+    room_wait = room_delay(sweeps, previous, horizon, early, gap, merge)
     serve = max(saturated(sweeps, write, take, 100)[1] - take for take in take_phases(sweeps))
     return room_wait[0] + serve, room_wait[0], serve
 
 
-def room_delay(sweeps, previous, horizon=4000, early=0, gap=SHORTEST_GAP):
+def room_delay(sweeps, previous, horizon=4000, early=0, gap=SHORTEST_GAP, merge=True):
     """Longest time from a request to the first cycle with room, after a previous request of kind previous."""
     longest = (0, None)
     gaps = range(gap, gap + swap_period(sweeps) + 200, 2)
     for take in take_phases(sweeps):
-        schedule = saturated_run(sweeps, previous, take, take + horizon)
+        schedule = saturated_run(sweeps, previous, take, take + horizon, merge=merge)
         starts = [cycle for cycle in schedule.starts if cycle >= take]
         acks = [cycle for cycle, kind, _ in schedule.events if kind == "ack" and cycle > take]
         done = take if previous == "command" else acks[0]
@@ -170,12 +174,12 @@ def room_delay(sweeps, previous, horizon=4000, early=0, gap=SHORTEST_GAP):
     return longest
 
 
-def command_delay(sweeps, early=PUSH_EARLY, gap=SHORTEST_GAP, horizon=4000):
+def command_delay(sweeps, early=PUSH_EARLY, gap=SHORTEST_GAP, horizon=4000, merge=True):
     """Longest time from a COMMAND swap reaching the engine after an access to the start of its swap."""
     room_wait = max(room_delay(sweeps, kind, horizon, early, gap)[0] for kind in ("read", "write"))
     start = 0
     for take in take_phases(sweeps):
-        schedule = EngineSchedule(limit=None, swap_sweeps=sweeps)
+        schedule = EngineSchedule(limit=None, swap_sweeps=sweeps, merge=merge)
         for cycle in range(take + 200):
             swaps = len(schedule.swaps)
             admit(schedule, "command" if cycle == take else None)
@@ -201,18 +205,22 @@ def derived_limit(threads=4):
 SEQUENCES = (("read", None), ("write", None), ("command", None), ("read", "command"), ("command", "read"))
 
 
-def sequence_job(case):
+def sequence_job(case, merge=True):
     sweeps, first, second, taps = case
     if first != "command" and second is None:
         return case, level_rise(sweeps, first == "write", early=PUSH_EARLY, taps=taps)
-    return case, sequence_rise(sweeps, first, second, delays=None if second else [0], taps=taps)
+    return case, sequence_rise(sweeps, first, second, delays=None if second else [0], taps=taps, merge=merge)
 
 
-def admission_limit(threads=4, taps=2, intervals=INTERVALS, sequences=SEQUENCES):
+def unmerged_job(case):
+    return sequence_job(case, merge=False)
+
+
+def admission_limit(threads=4, taps=2, intervals=INTERVALS, sequences=SEQUENCES, merge=True):
     """Limit for requests admitted one at a time or one after another, with words up to PUSH_EARLY early."""
     cases = [(sweeps, first, second, taps) for sweeps in intervals for first, second in sequences]
     with Pool(threads) as pool:
-        rises = dict(pool.map(sequence_job, cases))
+        rises = dict(pool.map(sequence_job if merge else unmerged_job, cases))
     rise = max(value[0] for value in rises.values())
     return PAIR_FIFO_DEPTH - rise, rises
 
@@ -283,7 +291,7 @@ def backlog_wait(case, write, limit=HOST_LEVEL_LIMIT, sweeps=2):
     """
     longest = 0
     for phase in take_phases(sweeps):
-        warm = EngineSchedule(limit=None, swap_sweeps=sweeps)
+        warm = EngineSchedule(limit=None, swap_sweeps=sweeps, merge=True)
         for _ in range(phase):
             admit(warm, None)
         pushes = set() if case == "link down" else set(regular_arrivals(40, float(PERIOD), 0.3, 1))
@@ -325,6 +333,14 @@ def main():
     if limit < HOST_LEVEL_LIMIT:
         print(f"host_wait: the model limit exceeds the derived limit")
         failed = True
+
+    # Repeat the command cases with release 1.0's swap rule, which ran a command after a due swap
+    unmerged, unmerged_rises = admission_limit(args.threads, intervals=(2, 0), merge=False,
+                                               sequences=(("command", None), ("command", "read")))
+    for (sweeps, first, second, _), (rise, _) in unmerged_rises.items():
+        name = f"{first} then {second}" if second else first
+        print(f"host_wait: without the merge, interval {interval_name(sweeps)}, {name}: level rises by {rise}")
+    print(f"host_wait: without the merge the derived limit would be {unmerged}", flush=True)
 
     # Derive the limit at the other tap counts, at the shortest swap interval
     for taps in (3, 4):

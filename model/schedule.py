@@ -63,12 +63,16 @@ class EngineSchedule:
     Each call of step() is one core cycle. The inputs are the FIFO push of the
     cycle, a one-cycle host request pulse and a one-cycle swap command. limit is
     the FIFO level at which a waiting host access or swap command is admitted
-    (None for release 1.0, which admits every request at once).
+    (None for release 1.0, which admits every request at once). With merge, any
+    swap that starts serves a pending command, as in release 1.1, while release
+    1.0 ran a commanded swap after a due automatic one. merge follows limit
+    unless it is given.
     """
 
-    def __init__(self, taps=2, limit=HOST_LEVEL_LIMIT, swap_sweeps=0, enable=True, ready=True):
+    def __init__(self, taps=2, limit=HOST_LEVEL_LIMIT, swap_sweeps=0, enable=True, ready=True, merge=None):
         self.taps = taps
         self.limit = limit
+        self.merge = limit is not None if merge is None else merge
         self.swap_sweeps = swap_sweeps
         self.enable = enable
         self.frozen = False
@@ -159,7 +163,10 @@ class EngineSchedule:
         # Count sweeps and keep the swap requests
         sweeps_done = self.sweeps_since_swap + int(self.sweep_end)
         swap_due_now = self.swap_sweeps != 0 and sweeps_done >= self.swap_sweeps and sweeps_done >= 2
-        swap_commanded = command_admitted or (self.swap_commanded and not (swap_start and not due_ready))
+        if self.merge:
+            swap_commanded = command_admitted or (self.swap_commanded and not swap_start)
+        else:
+            swap_commanded = command_admitted or (self.swap_commanded and not (swap_start and not due_ready))
         swap_due = self.state != SWAP and not (swap_start and due_ready) and (self.swap_due or swap_due_now)
         sweep_end = start and self.position == self.positions - 1
         if swap_start:

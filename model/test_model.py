@@ -1004,8 +1004,8 @@ def test_derived_limit_and_waits():
     assert port_cycles(1416) == 173 and port_cycles(172) <= 32
 
 
-def early_program(limit, program, seed, sweeps=2, cycles=30000):
-    schedule = EngineSchedule(limit=limit, swap_sweeps=sweeps)
+def early_program(limit, program, seed, sweeps=2, cycles=30000, merge=None):
+    schedule = EngineSchedule(limit=limit, swap_sweeps=sweeps, merge=merge)
     first = 300 + random.Random(seed).randint(0, 200)
     waits, delays = run_program(schedule, arrivals("early", seed, cycles), first, program, cycles, 40)
     return schedule, waits, delays
@@ -1032,40 +1032,69 @@ def test_command_waits_for_room():
     assert schedule.swaps and schedule.swaps[0] > command[0][0]
 
 
-def test_command_meeting_a_due_swap_runs_two_swaps():
-    # The command comes while a due swap waits for the last pair of the sweep to drain
-    schedule = EngineSchedule(limit=None, swap_sweeps=2)
-    swaps = []
-    for cycle in range(400):
+def command_at_due_swap(**options):
+    # Command once while a due swap waits for the last pair of the sweep to drain
+    schedule = EngineSchedule(swap_sweeps=2, **options)
+    commanded = False
+    for _ in range(400):
         while schedule.level < 4:
             schedule.fifo.append(False)
         due = schedule.swap_due and schedule.state == "RUN"
-        schedule.step(swap_command=due and not swaps)
-        if due and not swaps:
-            swaps.append(cycle)
-    assert schedule.swaps[:3] == [61, 82, 150]
+        schedule.step(swap_command=due and not commanded)
+        commanded |= due
+    return schedule.swaps[:3]
+
+
+def test_command_meeting_a_due_swap():
+    assert command_at_due_swap(limit=None) == [61, 82, 150]
+    assert command_at_due_swap(limit=None, merge=True) == [61, 129, 197]
+
+
+def commanded_swaps(commands, cycles=300):
+    schedule = EngineSchedule(limit=None, merge=True)
+    for cycle in range(cycles):
+        while schedule.level < 4:
+            schedule.fifo.append(False)
+        schedule.step(swap_command=cycle in commands)
+    return schedule.swaps
+
+
+def test_merged_command_needs_a_swap_that_starts_after_it():
+    first = commanded_swaps({50})
+    assert len(first) == 1
+    assert commanded_swaps({50, first[0] - 1}) == first
+    for late in (first[0], first[0] + 5):
+        swaps = commanded_swaps({50, late})
+        assert len(swaps) == 2 and swaps[0] == first[0]
 
 
 def test_single_and_paired_admissions():
-    assert sequence_rise(2, "command", None, delays=[0])[0] == 7
+    assert sequence_rise(2, "command", None, delays=[0])[0] == 5
+    assert sequence_rise(2, "command", None, delays=[0], merge=False)[0] == 7
     assert sequence_rise(0, "command", None, delays=[0])[0] == 5
     assert sequence_rise(2, "read", "command", delays=[20, 40, 80])[0] == 7
-    assert sequence_rise(2, "command", "read", delays=[0])[0] == 8
+    assert sequence_rise(2, "command", "read", delays=[0, 1, 2, 3])[0] == 6
+    assert sequence_rise(2, "command", "read", delays=[0], merge=False)[0] == 8
     assert sequence_rise(0, "command", "read", delays=[0])[0] == 5
 
 
-def test_command_and_access_admitted_together_drop_a_pair():
-    # A read and a waiting command admitted in one cycle before a due swap stall the engine for 53 cycles
+def test_merge_keeps_a_command_admitted_with_an_access():
+    # A read and a waiting command admitted in one cycle before a due swap
     schedule, _, _ = early_program(HOST_LEVEL_LIMIT, ("read", "command"), 0)
     admitted = [cycle for cycle, kind, _ in schedule.events if kind == "command"]
     taken = {cycle for cycle, kind, _ in schedule.events if kind == "taken"}
-    print(f"read with a waiting command: {len(schedule.overflows)} pairs dropped, first at {schedule.overflows[0]}")
-    assert schedule.overflows and any(cycle in taken for cycle in admitted)
-    assert not early_program(0, ("read", "command"), 0)[0].overflows
+    unmerged, _, _ = early_program(HOST_LEVEL_LIMIT, ("read", "command"), 0, merge=False)
+    print(f"read with a waiting command: {len(schedule.overflows)} pairs dropped with the merge, "
+          f"{len(unmerged.overflows)} without it")
+    assert not schedule.overflows and any(cycle in taken for cycle in admitted)
+    assert unmerged.overflows
+    assert not early_program(0, ("read", "command"), 0, merge=False)[0].overflows
 
 
 def test_waits_with_early_words():
     assert wait_bound(2, False, early=PUSH_EARLY) == (1688, 1662, 26)
+    assert wait_bound(2, False, early=PUSH_EARLY, previous="command") == (873, 847, 26)
+    assert wait_bound(2, False, early=PUSH_EARLY, previous="command", merge=False)[0] == 1979
     assert wait_bound(3, False, early=PUSH_EARLY)[0] <= 32 * 8 / 0.9411
     assert backlog_wait("frozen", False) == 112 and backlog_wait("link down", False) == 85
     assert backlog_wait("link down", False, limit=2) == 79
