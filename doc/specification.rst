@@ -521,10 +521,17 @@ A swap is requested by COMMAND swap, or it becomes due after SWAP_SWEEPS
 completed sweeps since the last swap. SWAP_SWEEPS = 0 leaves swaps to the host,
 and 1 counts as 2. A COMMAND swap is admitted as section Bank initialization
 and host access gives, and once admitted it starts at the next pair boundary
-once the update pipeline is empty, whatever p is. An automatic swap starts at a sweep
-boundary (p = 0) once the pipeline is empty. While the engine is disabled or
-frozen, a pending swap of either kind starts once the pipeline is empty. No
+once the update pipeline is empty, whatever p is. An automatic swap starts at a
+sweep boundary (p = 0) once the pipeline is empty. While the engine is disabled
+or frozen, a pending swap of either kind starts once the pipeline is empty. No
 swap therefore waits for a stopped link or a disabled engine to run again.
+
+A swap of either kind serves every command that is pending when it starts, so
+the swap request (``swap_commanded``) is cleared by any swap start. A command
+admitted while an automatic swap is due and waits for the drain therefore gives
+one swap, where release 1.0 ran the automatic swap and then a commanded one. A
+command admitted in the cycle of a swap start or during the swap still gives
+one more swap after it.
 
 The engine flips its page select, then streams the 8·TAPS used words of the
 new active page through the read port to the band's injectors (``coef_we``,
@@ -571,9 +578,9 @@ A request that is not yet admitted waits in the engine, a swap command in
 automatic swap is never held back by the limit, because the sweep count
 already bounds it. An admitted access holds new pairs off, lets the update
 pipeline drain and is served before a pending swap starts. An admitted command
-sets the swap request (``swap_commanded``) and starts as section Swap gives.
-The interface gives the outcome of every access that meets an update or a
-swap.
+sets ``swap_commanded`` and is served by the next swap that starts after its
+admission, as section Swap gives. The interface gives the outcome of every
+access that meets an update or a swap.
 
 A disabled engine pops a pair in every cycle, and a loss of alignment empties
 the FIFO, so the FIFO then holds at most one pair and a request is admitted at
@@ -588,8 +595,7 @@ about one per 1,000 core cycles filled the residual FIFO, which then dropped
 pairs and set res_overflow. At a swap interval of three sweeps the rate was
 about one access per 180 cycles, and with automatic swaps off about one per 70.
 With the limit, host bank accesses and COMMAND swaps at any rate drop no pair,
-except in the case at the end of section Host access limit, and the host sees
-a longer acknowledge instead.
+and the host sees a longer acknowledge instead.
 
 Host access limit
 -----------------
@@ -620,9 +626,8 @@ the sixth, 25 cycles after the last pair started. A write is acknowledged in
 the third cycle, and pairs start in the fourth, 23 cycles after the last pair.
 Against the normal spacing of six, an access therefore costs the engine 19
 cycles (17 for a write). A commanded swap costs 20 cycles, as section Swap
-gives. When it meets an automatic swap that is due and waits for the drain,
-the two run back to back, and no pair starts for 46 cycles after the
-admission.
+gives. When it meets an automatic swap that is due, that swap serves it, so it
+costs nothing beyond the automatic swap.
 
 The FIFO fills most when an access is admitted one cycle after a pair has
 started and two sweep positions before an automatic swap. No pair starts in
@@ -631,38 +636,36 @@ next pair starts 50 cycles after the admission. Up to that start, the pairs
 that can have entered are those of an even sequence within 49 + 6 + 5 + 1 = 61
 cycles. Eight pairs span seven gaps, 60.5 cycles, so at most eight enter while
 one leaves, and the level rises by at most seven above its value at the
-admission. A commanded swap that meets a due automatic swap also gives seven,
-from the pairs of 52 cycles with none leaving. Each later stretch of eight
-pairs and a swap takes 68 cycles against 69.17 cycles of arrivals, so the level
-rises no further. With eight entries the limit is 8 − 7 = 1. A write raises the
-level by at most six, and with automatic swaps off every request raises it by
-at most five.
+admission. Each later stretch of eight pairs and a swap takes 68 cycles
+against 69.17 cycles of arrivals, so the level rises no further. With eight
+entries the limit is 8 − 7 = 1. A write raises the level by at most six and a
+commanded swap by at most five, and with automatic swaps off every request
+raises it by at most five.
 
 The register port carries one request at a time, so a COMMAND swap written
 after a bank access reaches the engine after the access's acknowledge. Once it
 is admitted, the count from its own admission applies, and the calculation
 gives at most seven for every gap after the acknowledge. A bank access written
-after a COMMAND swap is admitted on its own in the same way, as long as the
-command was admitted when it arrived.
+after a COMMAND swap can find the command still waiting. The two are then
+admitted in the same cycle, or the access up to three cycles later. The access
+is served first, and a due automatic swap then serves the command, so one swap
+follows the access, and the level rises by at most seven again. Without the
+merge of section Swap, which release 1.0 did not have, two swaps would follow
+the access and no pair would start for 52 cycles. The level would then rise by
+eight at every automatic swap interval, which needs a limit of zero.
 
-A command that is not yet admitted is a known limit of release 1.1. The access
-that follows it can then be admitted in the same cycle or up to three cycles
-later. The access is served first, then the due automatic swap and the
-commanded swap, so no pair starts for 52 cycles, and the level rises by eight
-at every automatic swap interval. This sequence would need a limit of zero,
-and with words one lane cycle early the simulation drops pairs in it. With
-automatic swaps off the rise is five, and the sequence keeps every pair.
-
-At TAPS = 3 and 4 a swap is longer, and a single request raises the level by 9
-and 11 with words one lane cycle early, which is more than the eight entries.
-No limit then keeps every pair, and the constant is not changed for them.
+At TAPS = 3 and 4 a swap is longer. With words one lane cycle early, a request
+at a swap interval of two sweeps raises the level by up to eight at TAPS = 3,
+which would need a limit of zero. At TAPS = 4 it rises by nine, and by ten for
+an access admitted with a waiting command, which is more than the eight
+entries. The constant is not changed for them.
 
 The schedule calculation (``python3 -m model.host_wait``) repeats this count
 for every admission phase, swap interval, request kind and pair of an access
 and a command up to 120 cycles apart, with the engine's cycle-level schedule
-from the reference model, and prints the rise. It exits with an error while the
-derived limit is below ``HOST_LEVEL_LIMIT`` or a simulated program drops a
-pair, which the case above does.
+from the reference model, and prints the rise. It also prints the rises of the
+command cases without the merge. It exits with an error while the derived limit
+is below ``HOST_LEVEL_LIMIT`` or a simulated program drops a pair.
 
 Host access wait
 ----------------
@@ -693,12 +696,13 @@ The table gives the longest waits from the schedule calculation. It admits the
 previous request at every phase of the engine's schedule, with the FIFO never
 running dry and the pairs counted as for the limit, and lets the next request
 reach the engine 40 or more cycles after the previous acknowledge, or after the
-command for a COMMAND swap. The next request is admitted at the latest in the
-first cycle in which the level cannot exceed one. The figures at ``reg_ack``
-add the register port's own latency: one ``cfg_clk`` edge takes ``reg_req``,
-the request reaches the engine within five core cycles, the acknowledge leaves
-the core two core cycles after the engine's, and four ``cfg_clk`` edges take it
-to ``reg_ack``. The read figure at ``reg_ack`` is that of the longer of the two
+admission of a COMMAND swap. The next request is admitted at the latest in the
+first cycle in which the level cannot exceed one. A read that reaches the
+engine while a command still waits is admitted with it, and it waits no longer
+than a read after a read. The figures at ``reg_ack`` add the register port's
+own latency: one ``cfg_clk`` edge takes ``reg_req``, the request reaches the
+engine within five core cycles, the acknowledge leaves the core two core
+cycles after the engine's, and four ``cfg_clk`` edges take it to ``reg_ack``. The read figure at ``reg_ack`` is that of the longer of the two
 read waits. The last column runs from the command reaching the engine after a
 bank access to the start of its swap.
 
@@ -716,38 +720,31 @@ bank access to the start of its swap.
    * - 1 or 2
      - 1,688
      - 1,550
-     - 1,979
-     - 239
+     - 873
+     - 205
      - 189
-     - 1,702
+     - 1,683
    * - 3
      - 252
      - 244
-     - 283
-     - 40
+     - 155
+     - 36
      - 35
-     - 266
+     - 247
    * - 4
      - 184
      - 182
-     - 215
-     - 32
+     - 93
      - 28
-     - 198
-   * - 5
+     - 28
+     - 179
+   * - 5 and more
      - 122
      - 114
-     - 215
-     - 32
+     - 93
+     - 21
      - 20
-     - 136
-   * - 6 and more
-     - 122
-     - 114
-     - 153
-     - 24
-     - 20
-     - 136
+     - 117
    * - 0, automatic swaps off
      - 52
      - 44
@@ -756,12 +753,10 @@ bank access to the start of its swap.
      - 11
      - 47
 
-The row of 6 and more holds for the intervals 6, 8 and 16 that the
+The row of 5 and more holds for the intervals 5, 6, 8 and 16 that the
 calculation covers. A simulation of back-to-back reads, writes, and reads each
 followed by a COMMAND swap, with even, spread, lane-paced and early arrivals,
-found no wait above the table. It dropped pairs only in the case of a command
-that is not yet admitted (section Host access limit), at a swap interval of two
-sweeps.
+found no wait above the table and dropped no pair.
 
 While the engine is disabled, or after a loss of alignment, a read waits 6 and
 a write 4 core cycles, 7 ``cfg_clk`` cycles at ``reg_ack``. These are also the
