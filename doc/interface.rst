@@ -371,12 +371,9 @@ full residual FIFO is dropped and sets STATUS res_overflow of its band. This
 never happens in normal traffic. Host bank accesses and COMMAND swaps at any
 rate do not cause it either, because each one waits until its band's FIFO
 holds at most one pair (Keflavik-DPD specification, section Host access
-limit). The one exception is a known limit of release 1.1. A COMMAND swap that
-is not yet admitted when the next bank access of its band arrives can be
-admitted together with it, and with an automatic swap due, such a sequence can
-drop a pair when words come one lane cycle early. In release 1.0 host bank accesses during adaptation could fill the FIFO
-when they came faster than about one per 1,000 core cycles at the minimum swap
-interval.
+limit). In release 1.0 host bank accesses during adaptation could fill the
+FIFO when they came faster than about one per 1,000 core cycles at the minimum
+swap interval.
 
 Loss of alignment
 -----------------
@@ -456,14 +453,14 @@ cycle of the capture buffer.
 The exception is a bank access of a band that adapts with an automatic swap
 every three sweeps or fewer (LMS_CFG swap_sweeps of 1 to 3). Such an access
 waits until the engine has made up the time of the previous access or COMMAND
-swap. It is acknowledged within 239 ``cfg_clk`` cycles (1.91 us) at
-swap_sweeps of 1 or 2 and within 40 at 3. The Keflavik-DPD specification
+swap. It is acknowledged within 205 ``cfg_clk`` cycles (1.64 us) at
+swap_sweeps of 1 or 2 and within 36 at 3. The Keflavik-DPD specification
 (section Host access wait) derives these bounds. Your driver's time-out must
-allow them, and twice them (478 ``cfg_clk`` cycles at swap_sweeps of 1 or 2)
+allow them, and twice them (410 ``cfg_clk`` cycles at swap_sweeps of 1 or 2)
 for the first access after a register port reset, which can wait for the
-access that the reset interrupted. Release 1.0
-acknowledged every access within 32 ``cfg_clk`` cycles, and its faster bank
-accesses could drop pairs instead.
+access that the reset interrupted. Release 1.0 acknowledged every access
+within 32 ``cfg_clk`` cycles, and its faster bank accesses could drop pairs
+instead.
 
 The core performs the access between ``reg_req`` rising and ``reg_ack``
 rising. A testbench that models a configuration change must therefore accept
@@ -1024,11 +1021,13 @@ resource.
        swap has completed. Requests that arrive while one is kept are merged
        with it. Every swap, from either source, leaves the engine at the start
        of a sweep and restarts the count of sweeps for the automatic swap.
-   * - COMMAND swap admitted while an automatic swap is due and waits for the
-       update pipeline to drain
-     - The two are not merged. The automatic swap runs first and the
-       commanded one follows as soon as it has completed, so two swaps run
-       back to back and the second holds pairs off for about 20 more cycles.
+   * - COMMAND swap that is pending when an automatic swap starts, such as
+       one admitted while the automatic swap is due and waits for the update
+       pipeline to drain
+     - The automatic swap serves the command. One swap runs and sets
+       swap_done once. A command admitted in the cycle of the swap start or
+       later is kept, as in the row above. Release 1.0 ran two swaps back to
+       back.
    * - COMMAND swap in the middle of a sweep
      - The swap starts once the pair in progress has completed, whether the
        engine runs, is disabled or is frozen. The updates already made in that
