@@ -510,3 +510,125 @@ of release 1.0 equals run 12's (see run 13 in the run table).
      - The recipes call short scripts, and the clock tree script keeps
        comments only where a step is unusual.
      - run 13 (layout equal byte for byte)
+
+ECO 1 review
+============
+
+ECO 1 (release 1.1) holds host bank accesses off a filling residual FIFO. Its
+rule was first specified as an admission of the access while the FIFO holds at
+most a limit; cases E1 and E2 came up while it was specified, and a reviewer
+who had no part in the change then worked the specification and interface
+through the cases E3, E4 and E6 to E12 with the schedule model. Case E5 came
+up in the model while E3 and E4 were fixed. Each row gives the failing case,
+the fix and what covers it. The schedule calculation is ``python3 -m
+model.host_wait``, whose self-tests run in ``make test-model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 33 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - serious
+     - The engine's request is a one-cycle pulse of the register block, so
+       an access that found the FIFO above the limit in that cycle was lost,
+       no acknowledge came, and the register port hung.
+     - The engine keeps such a request in ``host_waiting`` and admits it in
+       the first cycle with room.
+     - test=hostrate (accesses that wait longer than 32 ``cfg_clk`` cycles
+       and are acknowledged)
+   * - E2
+     - serious
+     - A first count gave a limit of three pairs. An access admitted one
+       cycle after a pair started and two sweep positions before an automatic
+       swap holds pairs off for 56 cycles, and words up to 6 cycles late on
+       their lanes then let eight pairs in while two leave.
+     - The limit is derived from that worst phase, with the FIFO's push
+       latency and the lanes' spread.
+     - the schedule calculation (a limit of three drops pairs)
+   * - E3
+     - serious
+     - A COMMAND swap 90 to 300 cycles after the acknowledge of back-to-back
+       bank reads at a swap interval of two sweeps adds a second 20-cycle
+       stop to a FIFO that the access had filled to eight pairs, and a pair
+       is dropped (199 of 1,200 simulated host programs).
+     - A COMMAND swap is admitted by the same rule as an access and waits in
+       ``command_waiting`` until the FIFO has room.
+     - the schedule calculation (read, command, read at every interval);
+       test=hostrate
+   * - E4
+     - serious
+     - The interface lets a lane's valid be high in consecutive lane cycles,
+       and the elastic buffers budget one word early, but the limit assumed
+       words that never come early. Two words one lane cycle early after an
+       access admitted at two pairs fill the FIFO to nine.
+     - The limit is derived with words up to 5 core cycles early and 6 late,
+       which gives a rise of seven and a limit of one pair
+       (``HOST_LEVEL_LIMIT``).
+     - the schedule calculation with early, spread and paced arrivals
+   * - E5
+     - serious
+     - With a limit of one, an access and a COMMAND swap that waited were
+       admitted in the same cycle while an automatic swap was due. The
+       access, the automatic swap and the commanded swap then ran back to
+       back, no pair started for 52 cycles, and pairs were dropped.
+     - A COMMAND swap that is pending when any swap starts is served by that
+       swap (one swap and one swap_done; release 1.0 gave two swaps), which
+       brings the worst rise to seven.
+     - model self-tests of the merge; the schedule calculation (no drop over
+       8 seeds of 12,000 cycles at every interval)
+   * - E6
+     - minor
+     - The limit was derived at TAPS = 2 only, while ID reports TAPS and the
+       RTL accepts 2 to 4. At TAPS = 3 and 4 a request raises the level by
+       eight or more.
+     - The specification states that the rule, the limit and the waits hold
+       for TAPS = 2, the built configuration, and gives the rises at 3 and 4.
+     - the schedule calculation
+   * - E7
+     - minor
+     - The outcome of a COMMAND swap that meets a due automatic swap waiting
+       for the drain was not stated.
+     - It is served by that swap (E5), and the table of meeting requests has
+       the row.
+     - model self-tests; test=hostrate
+   * - E8
+     - minor
+     - "Taken" meant the bridge's acceptance in Resets and the engine's step
+       in the new rule, so a core reset during a wait read two ways.
+     - The engine's step is "admitted", and "taken" keeps the bridge's
+       meaning.
+     - the documents
+   * - E9
+     - minor
+     - A stopped engine's waits of 6 and 4 cycles hold only once the FIFO
+       has drained; after a slip freeze or a link that stops, a read waited
+       up to 112 cycles. Which pairs a slip freeze discards was not stated.
+     - The specification gives both, and the waits from a full FIFO.
+     - the schedule calculation
+   * - E10
+     - minor
+     - At short swap intervals many swaps can fall between the I and Q halves
+       of one word, which the table of meeting requests did not say.
+     - The row says so, and that a consistent read of either page needs
+       lms_enable cleared first.
+     - the documents
+   * - E11
+     - minor
+     - The Murphi bank model holds at most one waiting pair, so it never
+       checks a swap that overtakes a waiting access, or liveness.
+     - The specification's section Protocol models says so; the schedule
+       calculation covers both.
+     - the schedule calculation
+   * - E12
+     - minor
+     - The wait table assumed a request gap that was never derived, and the
+       first access after a register port reset comes sooner.
+     - The gap (at least 55 core cycles) is derived, and the table excludes
+       that first access, which the driver time-out of twice the bound
+       covers.
+     - the documents
