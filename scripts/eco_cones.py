@@ -184,10 +184,21 @@ def main():
 
     # Give each added register the clock net of the released register that shares its clock and most of
     # its name, so that it hangs on the same branch of the tree
+    # First choice is a changed register whose new cone reads the added one.
     clocks = {}
     for name in added:
         clock_net = new.cells[name][1]["CLK"]
-        peers = [other for other in sorted(old_registers) if new.cells[other][1].get("CLK") == clock_net]
+        outputs_of_added = {net for pin, net in new.cells[name][1].items()
+                            if pin.split("[")[0] in outputs.get(new.cells[name][0], ())}
+        readers = []
+        for changed_name, _ in changed:
+            if new.cells[changed_name][1].get("CLK") != clock_net:
+                continue
+            for gate in cone(new, changed_name, outputs):
+                if outputs_of_added & set(new.cells[gate][1].values()):
+                    readers.append(changed_name)
+                    break
+        peers = readers or [other for other in sorted(old_registers) if new.cells[other][1].get("CLK") == clock_net]
         if not peers:
             raise SystemExit(f"eco: no released register shares the clock of {name}")
         clocks[name] = max(peers, key=lambda other: len(os.path.commonprefix([other, name])))
