@@ -1,6 +1,5 @@
-diff -ru a/design.json b/design.json
---- a/design.json	2026-12-23 06:34:17.091463173 +0000
-+++ b/design.json	2026-12-23 06:54:55.560274437 +0000
+--- a/design.json
++++ b/design.json
 @@ -110,7 +110,7 @@
        "+test=resets",
        "+test=backpressure",
@@ -10,9 +9,8 @@ diff -ru a/design.json b/design.json
        "+test=fullscale",
        "+test=skew",
        "+test=closedloop",
-diff -ru a/tb/dpd_tb_pkg.sv b/tb/dpd_tb_pkg.sv
---- a/tb/dpd_tb_pkg.sv	2026-12-23 06:34:17.090951644 +0000
-+++ b/tb/dpd_tb_pkg.sv	2026-12-23 07:10:27.096339767 +0000
+--- a/tb/dpd_tb_pkg.sv
++++ b/tb/dpd_tb_pkg.sv
 @@ -562,6 +562,8 @@
      int slot_tag [RING];
      real slot_start [RING];
@@ -131,20 +129,21 @@ diff -ru a/tb/dpd_tb_pkg.sv b/tb/dpd_tb_pkg.sv
      function bit sample_valid(int unsigned sample, int unsigned written);
        int unsigned depth;
        depth = written < 128 ? written : 128;
-diff -ru a/tb/keflavik_dpd_tb.sv b/tb/keflavik_dpd_tb.sv
---- a/tb/keflavik_dpd_tb.sv	2026-12-23 06:34:17.091045239 +0000
-+++ b/tb/keflavik_dpd_tb.sv	2026-12-23 07:10:27.095624897 +0000
-@@ -8,6 +8,9 @@
+--- a/tb/keflavik_dpd_tb.sv
++++ b/tb/keflavik_dpd_tb.sv
+@@ -8,6 +8,11 @@
    localparam real LANE_NOMINAL_PS = 4069.0;
    localparam real CFG_PS = 8000.0;
    localparam int ACK_BOUND = 32;
-+  // Bank accesses of a band that swaps every one or two sweeps (Keflavik-DPD specification, section Host access wait)
-+  localparam int ACK_BOUND_BANK_READ = 173;
-+  localparam int ACK_BOUND_BANK_WRITE = 157;
++  // Bank accesses of a band that swaps every one to three sweeps (Keflavik-DPD specification, section Host access wait)
++  localparam int ACK_BOUND_BANK_READ = 205;
++  localparam int ACK_BOUND_BANK_WRITE = 189;
++  localparam int ACK_BOUND_BANK_READ_3 = 36;
++  localparam int ACK_BOUND_BANK_WRITE_3 = 35;
  
    // Source modes
    localparam int SRC_OFF = 0;
-@@ -29,6 +32,7 @@
+@@ -29,6 +34,7 @@
  
    // Run options
    string test_name = "workload";
@@ -152,7 +151,7 @@ diff -ru a/tb/keflavik_dpd_tb.sv b/tb/keflavik_dpd_tb.sv
    int unsigned seed = 1;
    real core_ps = 941.18;
    real watchdog_ps = 1.0e9;
-@@ -647,6 +651,7 @@
+@@ -647,6 +653,7 @@
    real last_t_ack = 0.0;
    int reg_accesses = 0;
    bit host_check_bound = 1;
@@ -160,7 +159,7 @@ diff -ru a/tb/keflavik_dpd_tb.sv b/tb/keflavik_dpd_tb.sv
  
    // One process drives the port, so the access sequence is built once
    bit host_go = 0;
-@@ -656,8 +661,18 @@
+@@ -656,8 +663,19 @@
    int unsigned host_wdata = 0;
    int unsigned host_rdata = 0;
  
@@ -169,6 +168,7 @@ diff -ru a/tb/keflavik_dpd_tb.sv b/tb/keflavik_dpd_tb.sv
 +    int sweeps;
 +    if (!model_on || address < A_BANK || address >= A_BANK + 'h200) return ACK_BOUND;
 +    sweeps = (model.register_read_value(A_LMS_CFG) >> (16 + 8 * ((address - A_BANK) / 256))) & 255;
++    if (sweeps == 3) return write ? ACK_BOUND_BANK_WRITE_3 : ACK_BOUND_BANK_READ_3;
 +    if (sweeps != 1 && sweeps != 2) return ACK_BOUND;
 +    return write ? ACK_BOUND_BANK_WRITE : ACK_BOUND_BANK_READ;
 +  endfunction
@@ -179,7 +179,7 @@ diff -ru a/tb/keflavik_dpd_tb.sv b/tb/keflavik_dpd_tb.sv
      forever begin
        wait (host_go);
        host_go = 0;
-@@ -667,18 +682,20 @@
+@@ -667,18 +685,20 @@
        reg_addr <= 16'(host_address);
        reg_wdata <= host_wdata;
        last_t_req = $realtime;
@@ -202,7 +202,7 @@ diff -ru a/tb/keflavik_dpd_tb.sv b/tb/keflavik_dpd_tb.sv
        host_rdata = reg_rdata;
        if (^reg_rdata === 1'bx) fail($sformatf("reg_rdata is unknown on the acknowledge of 0x%04h", host_address));
        reg_req <= 1'b0;
-@@ -974,6 +991,16 @@
+@@ -974,6 +994,16 @@
    //--------------------------------------------------------------------------
    task automatic finish_run();
      int total;
@@ -219,7 +219,7 @@ diff -ru a/tb/keflavik_dpd_tb.sv b/tb/keflavik_dpd_tb.sv
      int low;
      wait_ns(300.0);
      if (model_on) begin
-@@ -993,11 +1020,6 @@
+@@ -993,11 +1023,6 @@
          fail($sformatf("%0d model decisions depended on timing the bench cannot resolve", model.ambiguous));
        if (loop_late > 0) $display("INFO %0d closed-loop residual words were formed before their output was checked", loop_late);
      end
@@ -231,7 +231,7 @@ diff -ru a/tb/keflavik_dpd_tb.sv b/tb/keflavik_dpd_tb.sv
    endtask
  
    // Watchdog, and the end of a run that cannot go on
-@@ -1235,6 +1257,85 @@
+@@ -1235,6 +1260,85 @@
    endfunction
  
    //--------------------------------------------------------------------------
@@ -317,8 +317,8 @@ diff -ru a/tb/keflavik_dpd_tb.sv b/tb/keflavik_dpd_tb.sv
    // restart: twenty link restarts with skew and clock offsets
    //--------------------------------------------------------------------------
    task automatic run_restart();
-@@ -3332,16 +3433,8 @@
-     drain();
+@@ -3495,16 +3599,8 @@
+     phy_link = 0;
    endtask
  
 -  initial begin
@@ -336,7 +336,7 @@ diff -ru a/tb/keflavik_dpd_tb.sv b/tb/keflavik_dpd_tb.sv
        "workload": run_workload();
        "restart": run_restart();
        "resets": run_resets();
-@@ -3354,8 +3447,30 @@
+@@ -3517,8 +3613,30 @@
        "realign": run_realign();
        "settings": run_settings();
        "lanestart": run_lanestart();
