@@ -19,7 +19,7 @@ eco_make = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) FLOW_STAGES=final \
 	CHECKS_DIR=$(ECO_DIR)/checks VIEWS_DIR=$(ECO_DIR)/views SIM_DIR=$(ECO_DIR)/sims \
 	SIGNOFF_CONFIG=$(ECO_CONFIG) CHECKS_RUN="$(CHECKS_RUN)"
 
-.PHONY: eco eco-bench eco-views eco-check eco-clean
+.PHONY: eco eco-bench eco-bench-bad eco-views eco-check eco-clean
 
 # Copy the released sources and apply the patches
 $(ECO_SRC)/design.json: $(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv tb/macros/*.v) design.json \
@@ -66,6 +66,13 @@ eco: $(ECO_FLOW)/eco.odb
 # Sign-off's lock, design and bench checks of the patched sources
 eco-bench: $(ECO_SRC)/design.json
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench -j 6 --out $(BUILD)/signoff/$(ECO)-bench
+
+# The change's bench on the released RTL: its own run must fail on a residual FIFO overflow, and every
+# released run must pass
+eco-bench-bad:
+	$(PYTHON) scripts/eco_bench_bad.py --config $(ECO_CONFIG) --build $(ECO_DIR)/released --eco $(ECO) \
+	  --run 'run/test=swap,then=hostrate' --expect 'residual FIFO overflow' --signoff $(SIGNOFF) \
+	  eco/$(ECO)/bench.patch
 
 eco-views: eco
 	@$(eco_make) views
