@@ -20,6 +20,9 @@ Run  Commit               Stage reached     WNS (ps)  TNS (ps)  Hold (ps) Overfl
 10   4e80373              record            +29.2     0         +6.2      0          n/a   108,326       16,963 (cells)
 11   b93d3b8              whole sign-off    +29.2     0         +6.2      0          0     108,326       16,963 (cells)
 12   5ecf353              release sign-off  +29.2     0         +6.2      0          0     108,326       16,963 (cells)
+13   4c079b4, 05ffda0     rebuild, slack    +29.2     0         +6.2      n/a        n/a   108,326       16,963 (cells)
+14   bfa1a07, draft ECO   whole sign-off    +29.2     0         +5.9      0          0     108,394       n/a
+15   09447b5, ECO 1       ECO record        +18.7     0         +6.2      0          n/a   108,421       16,972 (cells)
 ==== ==================== ================= ========= ========= ========= ========== ===== ============= ===============
 
 Runs 3, 5, 6 and 7 give sign-off's figures; run 3 was partial
