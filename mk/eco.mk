@@ -17,7 +17,8 @@ eco_make = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) FLOW_STAGES=final \
 	SYNTH_DIR=$(ECO_DIR)/synth SYNTH_NETLIST=$(ECO_SYNTH) RTL_FILES="$(ECO_RTL_FILES)" \
 	EQUIV_STAGES=$(ECO_DIR)/synth/stages EQUIV_DIR=$(ECO_EQUIV_DIR)/rtl \
 	CHECKS_DIR=$(ECO_DIR)/checks VIEWS_DIR=$(ECO_DIR)/views SIM_DIR=$(ECO_DIR)/sims \
-	SIGNOFF_CONFIG=$(ECO_CONFIG) CHECKS_RUN="$(CHECKS_RUN)"
+	SIGNOFF_CONFIG=$(ECO_CONFIG) VIEWS_SIGNOFF=$(BUILD)/signoff/$(TOP)_$(ECO) \
+	CHECKS_SIGNOFF=$(BUILD)/signoff/$(TOP)_$(ECO) CHECKS_RUN="$(CHECKS_RUN)"
 
 .PHONY: eco eco-bench eco-bench-bad eco-views eco-check eco-clean
 
