@@ -451,7 +451,7 @@ of release 1.0 equals run 12's (see run 13 in the run table).
        own edges and more than two core cycles before a release on another
        lane's marker, and requires that no release happens. A copy of the RTL
        with mutant 19 fails it at seeds 1 to 7.
-     - test=lanestart; the mutants check of run 15
+     - test=lanestart; the mutants checks of runs 14 and 16
    * - R4
      - minor
      - The records named a tag that the repository lacks; the worst path

@@ -23,6 +23,8 @@ Run  Commit               Stage reached     WNS (ps)  TNS (ps)  Hold (ps) Overfl
 13   4c079b4, 05ffda0     rebuild, slack    +29.2     0         +6.2      n/a        n/a   108,326       16,963 (cells)
 14   bfa1a07, draft ECO   whole sign-off    +29.2     0         +5.9      0          0     108,394       n/a
 15   09447b5, ECO 1       ECO record        +18.7     0         +6.2      0          n/a   108,421       16,972 (cells)
+16   96affef, both        release sign-off  +18.7     0         +6.2      0          0     108,421       16,972 (cells)
+17   3723c26, ECO 1       SDC read-back     n/a       n/a       n/a       n/a        n/a   n/a           n/a
 ==== ==================== ================= ========= ========= ========= ========== ===== ============= ===============
 
 Runs 3, 5, 6 and 7 give sign-off's figures; run 3 was partial
@@ -44,6 +46,17 @@ reset, and run 12 is the release run of version 1.0. Records:
 ``08-power-equiv.rst``, ``09-clock-plan.rst``, ``10-release.rst`` and
 ``release-1.0.rst``.
 
+Run 13 rebuilt release 1.0 after the release review and found it equal byte
+for byte (``13-release-review.rst``). Run 14 is the whole sign-off of ECO 1's
+first rule (``14-eco1-first-rule.rst``). Run 15 recorded ECO 1's figures, and
+``15-eco1.rst`` is the change's record with its before-and-after table. Run 16
+is the release run of release 1.1: ``make signoff SIGNOFF_FLAGS=--release``
+from a clean checkout. Release 1.0's sign-off ended with SIGNOFF PASS, with
+figures equal to run 12's. The row gives ECO 1's figures; its sign-off ended
+with SIGNOFF FAIL on the rtl check, which is a ``tool:`` row. Run 17 reran ECO 1's SDC read-back after its
+fix. Records: ``13-release-review.rst``, ``14-eco1-first-rule.rst``,
+``15-eco1.rst`` and ``release-1.1.rst``.
+
 RTL freeze
 ----------
 
@@ -58,4 +71,8 @@ that fail on the frozen RTL, and the outline did not change.
 
 The layout picture ``keflavik_dpd.png`` is ``build/flow/final.png`` of run 12
 (``make build/flow/final.png``), reduced to 800 pixels and 32 colours with
-ImageMagick's ``convert``.
+ImageMagick's ``convert``. ``keflavik_dpd_eco1.png`` is ECO 1's
+``build/eco1/flow/final.png`` (``make eco-check
+ECO_CHECK=build/eco1/flow/final.png``), reduced the same way. It was drawn
+from the ECO layout of run 15's build, whose final DEF equals run 16's byte for
+byte.

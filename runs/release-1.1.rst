@@ -1,0 +1,114 @@
+Keflavik-DPD release 1.1
+========================
+
+Release 1.1 is ECO 1 (``runs/15-eco1.rst``) on release 1.0's routed
+database, at commit 3723c26. The repository holds no tag for it, and you make
+the tag from the commit with ``git tag -a v1.1 3723c26``. Sign-off's verdict
+on it is SIGNOFF FAIL, on one check that stands as a ``tool:`` row in
+``signoff/pending``. Release 1.1 is therefore not signed off by the sign-off
+command.
+
+Run 16
+------
+
+Run 16 is ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+commit 96affef. The command runs on 15 cores with 47 GB and uses six jobs for
+each sign-off. It built release 1.0 and ECO 1 from the committed files, signed
+both off, and ran the project's own checks on both. The whole command took
+7,801 s (130 minutes). The final DEF and routed netlist of both layouts were
+equal byte for byte (``cmp``) to those built earlier the same day in another
+build folder. Release 1.0's were also equal to a rebuild of commit 5ecf353
+(final DEF 120,706,123 bytes, sha256 6a61639c…; netlist sha256 bef821f3…).
+ECO 1's final DEF is 120,809,246 bytes (sha256 9da19ec3…).
+
+Release 1.0's sign-off, compared with the record of run 10:
+
+::
+
+   PASS  rtl          7 of 7 items passed, 1746 s
+   PASS  gatesim      24 of 24 items passed, 2081 s
+   PASS  drc          3 of 3 items passed, 2295 s
+   PASS  mutants      2 of 2 items passed, 2501 s
+           note: survivor 23 (all): ... u_deskew.stage2_count
+           note: survivor 107 (control): ... u_lane_rx1.load
+           note: survivor 109 (control): ... u_delay1.cross_index
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS keflavik_dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+ECO 1's sign-off, compared with the record of run 15:
+
+::
+
+   PASS  equiv        6 of 6 items passed, 872 s
+   PASS  frozen       7 of 7 items passed, 1329 s
+   PASS  gatesim      24 of 24 items passed, 2279 s
+   PASS  ir           2 of 2 items passed, 2339 s
+   PASS  drc          3 of 3 items passed, 2491 s
+   FAIL  rtl          5 of 6 items passed, 2550 s
+           fail registers: 2 of 20375 registers' next states differ from the RTL: u_lms0.product[0][31], u_lms0.product[0][32] [open: tool: ...]
+   PASS  mutants      2 of 2 items passed, 2638 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL keflavik_dpd_eco1 (not signed off): 29 passed; failed: rtl; not applicable: antenna, rebuilt, levels, faults
+
+Outside ``--release`` the pending row makes the same result SIGNOFF OPEN
+(run 15's ``--only rtl`` rerun). A release run allows nothing open, so it
+fails. ``runs/15-eco1.rst`` gives the rtl check's failure and the three
+attempts at it. The project's proof that stands in for it,
+``equiv-final`` on the change, passed in run 16 (eqcheck: EQUIVALENT, strict
+mode, register by register).
+
+Every own check of release 1.0 passed, each bad case failing as required.
+Every own check of ECO 1 passed but one: ``eco-equiv``, ``eco-equiv-bad``,
+``eco-bench-bad`` (11 released runs passed and ``hostrate`` failed on release
+1.0's RTL with a residual FIFO overflow), ``check-gray`` and its bad case,
+``check-tree`` and its bad case, ``check-scan`` (21 chains) and its bad case,
+``check-xstate`` and its bad case, ``equiv-final`` and its bad case, and
+``sdc-gray`` and its bad case. The exception was ``views-sdc-check``, which
+failed. Make ran it with the change's views but with release 1.0's sign-off
+report, so it compared ECO 1's resolved SDCs with release 1.0's slacks: 18.72
+ps of func setup at SS against 29.20 ps. ECO 1's own sign-off gives 18.716
+ps.
+
+Run 17
+------
+
+Commit 3723c26 points the change's read-back and worst path report at the
+change's own sign-off report. Run 17 pulled that commit into run 16's
+checkout. It changes no file that the layout or sign-off reads, so make
+rebuilt nothing. Run 17 then ran ``make eco-check ECO_CHECK=views-sdc-check``
+and ``make eco-check ECO_CHECK=views-sdc-check-bad`` there. The read-back passed in all eight cases (both modes, setup at SS and TT, hold
+at TT and FF). Every path group lay within 0.05 ps of ECO 1's sign-off,
+against a tolerance of 0.5 ps. Its bad cases failed as required: the SDC
+without the core reset's bound, the SDC that names a missing pin, and the
+copy of a copied clock gate library. ECO 1's own checks therefore all pass,
+run 16's and run 17's together.
+
+What it holds
+-------------
+
+- Release 1.0's RTL, bench, constraints, flow and checks, unchanged, and the
+  change as patches in ``eco/eco1``: ``rtl.patch`` (the admission rule in
+  ``dpd_lms``, ``pair_room`` of ``dpd_deskew``, ``HOST_LEVEL_LIMIT`` in
+  ``dpd_pkg``), ``bench.patch`` (the run ``hostrate`` and the new acknowledge
+  bounds) and ``registers.txt`` (the changed and added registers).
+- The ECO stage (``make eco``) and its sign-off configuration
+  ``signoff/keflavik_dpd_eco1.toml``. The configuration holds the locked
+  limits, a ``[frozen]`` table from release 1.0's final layout and the size of
+  the change as goals.
+- The hand-off views of release 1.1 (``make eco-views``, into
+  ``build/eco1/views``). They have the same ports, pins, pin order, outline
+  and clock tree as release 1.0's.
+- The specification, interface, model and review with the admission rule, its
+  wait table and cases E1 to E12.
+
+Open
+----
+
+The README's list of open items gives what remains: the rtl check, and the
+ID version that reads the same in both releases. It also lists the busy
+register port during a wait, the rule's hold at TAPS = 2 only and the four
+new registers outside the scan chains. The new worst setup path is there too.
+So is COMMAND-swap coverage: the bench never makes a COMMAND swap wait for
+room, so lines 667 and 668 of the patched ``dpd_lms.sv`` (``command_waiting``
+set) are the change's uncovered lines in run 16's coverage.
