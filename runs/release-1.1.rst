@@ -112,3 +112,14 @@ new registers outside the scan chains. The new worst setup path is there too.
 So is COMMAND-swap coverage: the bench never makes a COMMAND swap wait for
 room, so lines 667 and 668 of the patched ``dpd_lms.sv`` (``command_waiting``
 set) are the change's uncovered lines in run 16's coverage.
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean checkout of commit 9bebf61 passed with an empty
+environment (only ``PATH`` set, and a ``HOME`` that did not exist) in 1,055 s,
+about 18 minutes. ``make test`` ran the documentation check, the model
+self-test, sign-off's lock, design, bench, coverage and mutants checks of
+release 1.0, and the lock, design and bench checks of ECO 1. It then ran
+placement with the floorplan check, equivalence of the placed netlist and the
+early sign-off.
