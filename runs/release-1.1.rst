@@ -123,3 +123,14 @@ self-test, sign-off's lock, design, bench, coverage and mutants checks of
 release 1.0, and the lock, design and bench checks of ECO 1. It then ran
 placement with the floorplan check, equivalence of the placed netlist and the
 early sign-off.
+
+Run 18
+------
+
+Run 18 is ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+commit 3723c26, the release 1.1 commit, and took 7,968 s. Both final DEFs
+equal run 16's byte for byte. Release 1.0 ended with SIGNOFF PASS, 29 passed.
+ECO 1 ended as in run 16, with SIGNOFF FAIL: 29 passed, and rtl failed on its
+``tool:`` row. Every own check of both layouts passed, the read-back of both
+layouts' resolved SDCs among them (eight cases each within 0.5 ps), and every
+bad case failed as required.
