@@ -151,7 +151,22 @@
    int unsigned seed = 1;
    real core_ps = 941.18;
    real watchdog_ps = 1.0e9;
-@@ -647,6 +653,7 @@
+@@ -313,6 +319,14 @@
+       model.check_outputs(now);
+       model.process_lms(now - 120.0 * core_ps);
+       deferred_checks(now);
++    end else begin
++      // With the model off, the source still moves on at each transfer
++      for (int k = 0; k < 4; k++)
++        if (s_tvalid[k] && s_tready[k] === 1'b1 && core_rst_n) begin
++          void'(src_queue_data[k].pop_front());
++          void'(src_queue_time[k].pop_front());
++          void'(src_queue_index[k].pop_front());
++        end
+     end
+ 
+     // Source
+@@ -647,6 +661,7 @@
    real last_t_ack = 0.0;
    int reg_accesses = 0;
    bit host_check_bound = 1;
@@ -159,7 +174,7 @@
  
    // One process drives the port, so the access sequence is built once
    bit host_go = 0;
-@@ -656,8 +663,19 @@
+@@ -656,8 +671,19 @@
    int unsigned host_wdata = 0;
    int unsigned host_rdata = 0;
  
@@ -179,7 +194,7 @@
      forever begin
        wait (host_go);
        host_go = 0;
-@@ -667,18 +685,20 @@
+@@ -667,18 +693,20 @@
        reg_addr <= 16'(host_address);
        reg_wdata <= host_wdata;
        last_t_req = $realtime;
@@ -202,7 +217,7 @@
        host_rdata = reg_rdata;
        if (^reg_rdata === 1'bx) fail($sformatf("reg_rdata is unknown on the acknowledge of 0x%04h", host_address));
        reg_req <= 1'b0;
-@@ -974,6 +994,16 @@
+@@ -974,6 +1002,16 @@
    //--------------------------------------------------------------------------
    task automatic finish_run();
      int total;
@@ -219,7 +234,7 @@
      int low;
      wait_ns(300.0);
      if (model_on) begin
-@@ -993,11 +1023,6 @@
+@@ -993,11 +1031,6 @@
          fail($sformatf("%0d model decisions depended on timing the bench cannot resolve", model.ambiguous));
        if (loop_late > 0) $display("INFO %0d closed-loop residual words were formed before their output was checked", loop_late);
      end
@@ -231,7 +246,7 @@
    endtask
  
    // Watchdog, and the end of a run that cannot go on
-@@ -1235,6 +1260,85 @@
+@@ -1235,6 +1268,146 @@
    endfunction
  
    //--------------------------------------------------------------------------
@@ -293,6 +308,67 @@
 +      for (int word = 0; word < 16 * taps; word++) reg_check(A_BANK + 256 * b + used_offset(word));
 +    progress("hostrate, standby pages read");
 +    drain();
++    run_command_rate();
++  endtask
++
++  // COMMAND swaps of both bands back to back, at the minimum swap interval. The model cannot place a COMMAND
++  // swap that meets pairs, so it judges all that it holds first and stays off: the checks here are at the
++  // ports (no residual FIFO overflow, every access acknowledged within its bound, the swaps served, the
++  // sweeps going on), and no bank word or output is compared.
++  localparam int HOST_RATE_COMMANDS = 48;
++
++  task automatic run_command_rate();
++    int unsigned sweeps_before [2];
++    int unsigned sweeps_after [2];
++    close_checks();
++    $display("INFO %0t ps: hostrate accesses end, %0d errors; COMMAND swaps follow with the model off", $realtime,
++             total_errors());
++    model_on = 0;
++    restart_core();
++    configure_datapath(1);
++    configure_loop(5, 5, 11, 11, 1, 1);
++    load_bank(0, 2000, 0);
++    load_bank(1, 2000, 0);
++    host_swap(3);
++    reg_write(A_CTRL, 3);
++    phy_mode = PHY_OPEN;
++    src_limit = -1;
++    start_traffic(SRC_RATE);
++    phy_start($realtime);
++    wait_aligned("command swaps");
++    reg_write(A_IRQ_MASK, 32'h030);
++    overflow_watch = 1;
++    wait_ns(1000.0);
++
++    // Commands at the port's pace, with a varying gap of up to 47 core cycles
++    $display("INFO %0t ps: COMMAND swaps begin", $realtime);
++    for (int i = 0; i < HOST_RATE_COMMANDS; i++) begin
++      reg_write(A_COMMAND, 3);
++      wait_core(int'(hash3(seed, 32'(i), 32'h73) % 48));
++    end
++    wait_ns(1000.0);
++    reg_expect(A_STATUS, 32'h0, 32'h30);
++    $display("INFO %0t ps: %0d COMMAND swaps of both bands, errors %0d", $realtime, HOST_RATE_COMMANDS, total_errors());
++
++    // Automatic swaps off: no swap_done without a command, and a command of each band alone is served
++    for (int b = 0; b < 2; b++) reg_read(A_SWEEP_COUNT + b, sweeps_before[b]);
++    reg_write(A_LMS_CFG, 11 | (11 << 8));
++    wait_ns(1000.0);
++    reg_write(A_STATUS, 32'h3 << S_SWAP_DONE);
++    wait_ns(1000.0);
++    reg_expect(A_STATUS, 32'h0, 32'h3 << S_SWAP_DONE);
++    host_swap(1);
++    host_swap(2);
++    for (int b = 0; b < 2; b++) begin
++      reg_read(A_SWEEP_COUNT + b, sweeps_after[b]);
++      if (sweeps_after[b] == sweeps_before[b]) fail($sformatf("band %0d completed no sweep after the COMMAND swaps", b));
++    end
++    reg_expect(A_STATUS, 32'h0, 32'h30);
++    $display("INFO %0t ps: COMMAND swaps served; sweeps %0d and %0d since the burst, errors %0d", $realtime,
++             sweeps_after[0] - sweeps_before[0], sweeps_after[1] - sweeps_before[1], total_errors());
++    overflow_watch = 0;
++    phy_link = 0;
++    src_mode = SRC_OFF;
 +  endtask
 +
 +  // Offset of a used bank word, from any number
@@ -317,7 +393,7 @@
    // restart: twenty link restarts with skew and clock offsets
    //--------------------------------------------------------------------------
    task automatic run_restart();
-@@ -3495,16 +3599,8 @@
+@@ -3495,16 +3668,8 @@
      phy_link = 0;
    endtask
  
@@ -336,7 +412,7 @@
        "workload": run_workload();
        "restart": run_restart();
        "resets": run_resets();
-@@ -3517,8 +3613,30 @@
+@@ -3517,8 +3682,30 @@
        "realign": run_realign();
        "settings": run_settings();
        "lanestart": run_lanestart();
