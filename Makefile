@@ -74,7 +74,8 @@ ECO_OWN_CHECKS := check-gray check-gray-bad check-tree check-tree-bad check-scan
 
 signoff: flow-final eco
 	@SIGNOFF=$(SIGNOFF) SIGNOFF_JOBS=$(SIGNOFF_JOBS) scripts/signoff_all.sh "$(SIGNOFF_FLAGS)" $(BUILD)/signoff \
-	  $(SIGNOFF_CONFIG) $(ECO_CONFIG) $(OWN_CHECKS) -- eco-equiv eco-equiv-bad eco-bench-bad $(ECO_OWN_CHECKS)
+	  $(SIGNOFF_CONFIG) $(ECO_CONFIG) $(OWN_CHECKS) -- eco-equiv eco-equiv-bad eco-bench-bad eco-bench-bad-command \
+	  $(ECO_OWN_CHECKS)
 
 # Record the main figures in runs/signoff.csv from the checks that make them, ahead of a release run,
 # which compares with the record and may not write it

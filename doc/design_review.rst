@@ -559,7 +559,9 @@ model.host_wait``, whose self-tests run in ``make test-model``.
      - A COMMAND swap is admitted by the same rule as an access and waits in
        ``command_waiting`` until the FIFO has room.
      - the schedule calculation (read, command, read at every interval);
-       test=hostrate
+       test=hostrate, whose 48 COMMAND swaps at the minimum swap interval
+       wait for room and overflow the FIFO without the rule (``make
+       eco-bench-bad-command``)
    * - E4
      - serious
      - The interface lets a lane's valid be high in consecutive lane cycles,
@@ -595,7 +597,8 @@ model.host_wait``, whose self-tests run in ``make test-model``.
        for the drain was not stated.
      - It is served by that swap (E5), and the table of meeting requests has
        the row.
-     - model self-tests; test=hostrate
+     - model self-tests; test=hostrate issues COMMAND swaps among automatic
+       swaps but, with the model off, does not judge the merge
    * - E8
      - minor
      - "Taken" meant the bridge's acceptance in Resets and the engine's step

@@ -20,7 +20,7 @@ eco_make = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW) FLOW_STAGES=final \
 	SIGNOFF_CONFIG=$(ECO_CONFIG) VIEWS_SIGNOFF=$(BUILD)/signoff/$(TOP)_$(ECO) \
 	CHECKS_SIGNOFF=$(BUILD)/signoff/$(TOP)_$(ECO) CHECKS_RUN="$(CHECKS_RUN)"
 
-.PHONY: eco eco-bench eco-bench-bad eco-views eco-check eco-clean
+.PHONY: eco eco-bench eco-bench-bad eco-bench-bad-command eco-views eco-check eco-clean
 
 # Copy the released sources and apply the patches
 $(ECO_SRC)/design.json: $(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv tb/macros/*.v) design.json \
@@ -74,6 +74,14 @@ eco-bench-bad:
 	$(PYTHON) scripts/eco_bench_bad.py --config $(ECO_CONFIG) --build $(ECO_DIR)/released --eco $(ECO) \
 	  --run 'run/test=swap,then=hostrate' --expect 'residual FIFO overflow' --signoff $(SIGNOFF) \
 	  eco/$(ECO)/bench.patch
+
+# The same on the change's RTL with its COMMAND swaps admitted at any FIFO level: the run's COMMAND swaps
+# must overflow the FIFO
+eco-bench-bad-command:
+	$(PYTHON) scripts/eco_bench_bad.py --config $(ECO_CONFIG) --build $(ECO_DIR)/command-room-off --eco $(ECO) \
+	  --run 'run/test=swap,then=hostrate' --expect 'residual FIFO overflow' --signoff $(SIGNOFF) \
+	  --rtl "the change's RTL with COMMAND swaps admitted at any level" \
+	  eco/$(ECO)/rtl.patch eco/$(ECO)/bad/command-room-off.patch eco/$(ECO)/bench.patch
 
 eco-views: eco
 	@$(eco_make) views

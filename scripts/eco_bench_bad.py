@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""ECO bench on the released RTL, which must fail"""
+"""ECO bench on an RTL without the change's rule, where it must fail"""
 
 import argparse
 import json
@@ -9,8 +9,9 @@ from pathlib import Path
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Run the change's bench on the released RTL and require that "
-                                                 "only the change's run fails, on a residual FIFO overflow")
+    parser = argparse.ArgumentParser(description="Run the change's bench on an RTL without the change's rule "
+                                                 "and require that only the change's run fails, on a residual "
+                                                 "FIFO overflow")
     parser.add_argument("--config", required=True, help="the change's sign-off configuration")
     parser.add_argument("--build", required=True, help="build folder of the copy, which the configuration's "
                                                        "$build variable is pointed at")
@@ -19,11 +20,12 @@ def main():
     parser.add_argument("--expect", required=True, help="message that the change's run must print")
     parser.add_argument("--signoff", default="signoff")
     parser.add_argument("--jobs", default="4")
-    parser.add_argument("patches", nargs="+", help="the bench patch, and no RTL patch")
+    parser.add_argument("--rtl", default="the released RTL", help="what the patches make of the RTL, for the "
+                                                                  "messages")
+    parser.add_argument("patches", nargs="+", help="the bench patch, and the RTL patches that give the bad RTL")
     arguments = parser.parse_args()
 
-    # The released sources with the given patches, the bench patch alone, where the configuration expects
-    # the change's copy
+    # The released sources with the given patches, where the configuration expects the change's copy
     build = Path(arguments.build)
     source = build / arguments.eco / "src"
     subprocess.run([sys.executable, "scripts/eco_source.py", "--out", str(source), *arguments.patches], check=True)
@@ -63,8 +65,8 @@ def main():
     if faults:
         for fault in faults:
             print(f"eco-bench-bad: {fault}")
-        sys.exit("eco-bench-bad: the change's bench did not fail as expected on the released RTL")
-    print(f"eco-bench-bad: {len(runs) - 1} released runs passed and {arguments.run} failed on the released RTL, "
+        sys.exit(f"eco-bench-bad: the change's bench did not fail as expected on {arguments.rtl}")
+    print(f"eco-bench-bad: {len(runs) - 1} released runs passed and {arguments.run} failed on {arguments.rtl}, "
           "as expected")
 
 
