@@ -34,7 +34,9 @@ The RTL patch ``eco/eco1/rtl.patch`` changes three files of release 1.0:
 
 The bench patch ``eco/eco1/bench.patch`` adds the run ``hostrate`` and the
 acknowledge bounds of the interface's new wait table (``tb/README.rst``,
-section ECO 1).
+section ECO 1). Since commit 44c39ac, after run 18, ``hostrate`` also makes
+48 COMMAND swaps wait for room, with the model off; run 19 is the release run
+with that bench, and its layout equals this record's byte for byte.
 
 The ECO stage (``make eco``, ``flow/eco_cones.tcl``) started from release
 1.0's routed database and synthesized the patched RTL with the release's

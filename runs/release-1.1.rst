@@ -2,9 +2,11 @@ Keflavik-DPD release 1.1
 ========================
 
 Release 1.1 is ECO 1 (``runs/15-eco1.rst``) on release 1.0's routed
-database, at commit 3723c26. The repository holds no tag for it, and you make
-the tag from the commit with ``git tag -a v1.1 3723c26``. Sign-off's verdict
-on it is SIGNOFF FAIL, on one check that stands as a ``tool:`` row in
+database. Its layout has not changed since commit 3723c26, and its bench since
+commit cf3fcee, which makes COMMAND swaps wait for room too. The repository
+holds no tag for it: make the tag from the commit of the last release run
+below with ``git tag -a v1.1`` and that commit. Sign-off's verdict on it is
+SIGNOFF FAIL, on one check that stands as a ``tool:`` row in
 ``signoff/pending``. Release 1.1 is therefore not signed off by the sign-off
 command.
 
@@ -90,8 +92,13 @@ What it holds
 - Release 1.0's RTL, bench, constraints, flow and checks, unchanged, and the
   change as patches in ``eco/eco1``: ``rtl.patch`` (the admission rule in
   ``dpd_lms``, ``pair_room`` of ``dpd_deskew``, ``HOST_LEVEL_LIMIT`` in
-  ``dpd_pkg``), ``bench.patch`` (the run ``hostrate`` and the new acknowledge
-  bounds) and ``registers.txt`` (the changed and added registers).
+  ``dpd_pkg``), ``bench.patch`` (the run ``hostrate`` with its host accesses
+  and its COMMAND swaps, and the new acknowledge bounds) and
+  ``registers.txt`` (the changed and added registers).
+- Two bad cases that the change's bench must fail: release 1.0's RTL
+  (``make eco-bench-bad``) and the change's RTL with COMMAND swaps admitted at
+  any FIFO level (``eco/eco1/bad/command-room-off.patch``, ``make
+  eco-bench-bad-command``).
 - The ECO stage (``make eco``) and its sign-off configuration
   ``signoff/keflavik_dpd_eco1.toml``. The configuration holds the locked
   limits, a ``[frozen]`` table from release 1.0's final layout and the size of
@@ -108,10 +115,10 @@ Open
 The README's list of open items gives what remains: the rtl check, and the
 ID version that reads the same in both releases. It also lists the busy
 register port during a wait, the rule's hold at TAPS = 2 only and the four
-new registers outside the scan chains. The new worst setup path is there too.
-So is COMMAND-swap coverage: the bench never makes a COMMAND swap wait for
-room, so lines 667 and 668 of the patched ``dpd_lms.sv`` (``command_waiting``
-set) are the change's uncovered lines in run 16's coverage.
+new registers outside the scan chains. The new worst setup path is there too,
+and the COMMAND swaps of ``hostrate``, which run with the model off and are
+judged at the ports only. Run 16's coverage missed the two lines that set
+``command_waiting``; run 19's bench covers them.
 
 Continuous integration
 ----------------------
@@ -134,3 +141,24 @@ ECO 1 ended as in run 16, with SIGNOFF FAIL: 29 passed, and rtl failed on its
 ``tool:`` row. Every own check of both layouts passed, the read-back of both
 layouts' resolved SDCs among them (eight cases each within 0.5 ps), and every
 bad case failed as required.
+
+Run 19
+------
+
+Run 19 is ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+commit cf3fcee, whose bench adds the COMMAND swaps of ``hostrate`` and whose
+own checks add ``eco-bench-bad-command``. Both final DEFs and routed netlists equal run 18's byte
+for byte (``cmp``).
+
+- Release 1.0 ended with SIGNOFF PASS: 29 passed, record 20 of 20.
+- ECO 1 ended as in runs 16 and 18, with SIGNOFF FAIL: 29 passed, and rtl
+  failed on its ``tool:`` row alone, with sign-off 1.6d. The bench passed 20
+  of 20 items. Coverage reached 99.927% of lines and 99.312% of branches.
+  Mutants: 29 of 30 over all modules (survivor 23) and 18 of 20 in control
+  logic (survivors 106 and 108). Goals 9 of 9, record 20 of 20.
+- Every own check of release 1.0 passed, each bad case failing as required.
+- Of ECO 1's own checks, ``eco-equiv``, ``eco-equiv-bad``, ``eco-bench-bad``
+  (the first overflow at 51.80 µs) and ``eco-bench-bad-command`` passed as
+  required. The machine shut down while the remaining ones ran (from
+  ``check-gray`` to ``sdc-gray-bad`` and the SDC read-back), and the log went
+  with the build folder. Those checks are not completed in run 19.

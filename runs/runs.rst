@@ -26,6 +26,7 @@ Run  Commit               Stage reached     WNS (ps)  TNS (ps)  Hold (ps) Overfl
 16   96affef, both        release sign-off  +18.7     0         +6.2      0          0     108,421       16,972 (cells)
 17   3723c26, ECO 1       SDC read-back     n/a       n/a       n/a       n/a        n/a   n/a           n/a
 18   3723c26, both        release sign-off  +18.7     0         +6.2      0          0     108,421       16,972 (cells)
+19   cf3fcee, both        release sign-off  +18.7     0         +6.2      0          0     108,421       16,972 (cells)
 ==== ==================== ================= ========= ========= ========= ========== ===== ============= ===============
 
 Runs 3, 5, 6 and 7 give sign-off's figures; run 3 was partial
@@ -54,9 +55,12 @@ first rule (``14-eco1-first-rule.rst``). Run 15 recorded ECO 1's figures, and
 is the release run of release 1.1: ``make signoff SIGNOFF_FLAGS=--release``
 from a clean checkout. Release 1.0's sign-off ended with SIGNOFF PASS, with
 figures equal to run 12's. The row gives ECO 1's figures; its sign-off ended
-with SIGNOFF FAIL on the rtl check, which is a ``tool:`` row. Run 17 reran ECO 1's SDC read-back after its
-fix, and run 18 is the release run on that commit, with run 16's results and
-every own check passing. Records: ``13-release-review.rst``, ``14-eco1-first-rule.rst``,
+with SIGNOFF FAIL on the rtl check, which is a ``tool:`` row. Run 17 reran
+ECO 1's SDC read-back after its fix, and run 18 is the release run on that
+commit, with run 16's results and every own check passing. Run 19 is the
+release run on cf3fcee, whose bench makes COMMAND swaps wait; it gave run
+18's verdicts and layouts, and the machine shut down before ECO 1's last own
+checks ended. Records: ``13-release-review.rst``, ``14-eco1-first-rule.rst``,
 ``15-eco1.rst`` and ``release-1.1.rst``.
 
 RTL freeze
