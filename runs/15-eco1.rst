@@ -150,7 +150,11 @@ and 16). Three attempts were made:
   registers, so the pairing does not come from the patched netlist.
 
 The item therefore stands in ``signoff/pending`` with a reason that starts
-with ``tool:``, and the project's proof of the routed netlist against the
-patched RTL (``make eco-check ECO_CHECK=equiv-final``, register by register)
-stands in for it. Sign-off's equiv check, which proves the routed netlist
-against the patched netlist, passed.
+with ``tool:``. Two project proofs stand in for it. ``make eco-check
+ECO_CHECK=equiv-final`` proves the routed netlist equal to the patched RTL at
+its outputs, macro pins and sequential inputs (1,394 compare points), with
+registers not paired one to one. ``make eco-equiv`` proves it equal to the
+patched netlist, register by register.
+Sign-off's equiv check, which proves the routed netlist against the patched
+netlist, passed. Records before run 20 called ``equiv-final`` a
+register-by-register proof; it is not one, as its log's verdict line says.

@@ -4,8 +4,8 @@ Keflavik-DPD release 1.1
 Release 1.1 is ECO 1 (``runs/15-eco1.rst``) on release 1.0's routed
 database. Its layout has not changed since commit 3723c26, and its bench since
 commit cf3fcee, which makes COMMAND swaps wait for room too. The repository
-holds no tag for it: make the tag from the commit of the last release run
-below with ``git tag -a v1.1`` and that commit. Sign-off's verdict on it is
+holds no tag for it: release 1.1 is commit 9ac8177, which run 20 below
+ran from a clean checkout, and ``git tag -a v1.1 9ac8177`` makes its tag. Sign-off's verdict on it is
 SIGNOFF FAIL, on one check that stands as a ``tool:`` row in
 ``signoff/pending``. Release 1.1 is therefore not signed off by the sign-off
 command.
@@ -56,9 +56,12 @@ ECO 1's sign-off, compared with the record of run 15:
 Outside ``--release`` the pending row makes the same result SIGNOFF OPEN
 (run 15's ``--only rtl`` rerun). A release run allows nothing open, so it
 fails. ``runs/15-eco1.rst`` gives the rtl check's failure and the three
-attempts at it. The project's proof that stands in for it,
-``equiv-final`` on the change, passed in run 16 (eqcheck: EQUIVALENT, strict
-mode, register by register).
+attempts at it. The project's proofs that stand in for it passed in run 16:
+``equiv-final`` on the change (the routed netlist against the patched RTL at
+its outputs, macro pins and sequential inputs, registers not paired one to
+one) and ``eco-equiv`` (the routed netlist against the patched netlist, register by
+register in strict mode). An earlier version of this record gave
+``equiv-final`` as the register-by-register proof, which it is not.
 
 Every own check of release 1.0 passed, each bad case failing as required.
 Every own check of ECO 1 passed but one: ``eco-equiv``, ``eco-equiv-bad``,
@@ -131,6 +134,11 @@ release 1.0, and the lock, design and bench checks of ECO 1. It then ran
 placement with the floorplan check, equivalence of the placed netlist and the
 early sign-off.
 
+The same command on a clean checkout of commit 9ac8177, release 1.1's commit,
+with the same empty environment, passed in 1,201 s (20 minutes), alongside the
+first 20 minutes of run 20. Its ECO 1 bench check ran ``hostrate`` with the
+COMMAND swaps.
+
 Run 18
 ------
 
@@ -162,3 +170,75 @@ for byte (``cmp``).
   required. The machine shut down while the remaining ones ran (from
   ``check-gray`` to ``sdc-gray-bad`` and the SDC read-back), and the log went
   with the build folder. Those checks are not completed in run 19.
+
+Run 20
+------
+
+Run 20 is ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+commit 9ac8177, release 1.1's commit, with sign-off 1.6d. It took 9,475 s (158
+minutes); continuous integration ran on the same machine during its first 20
+minutes. The release's final DEF (120,706,123 bytes, sha256 6a61639c…) and
+routed netlist (sha256 bef821f3…) and ECO 1's final DEF (120,809,246 bytes,
+sha256 9da19ec3…) have the same sizes and sha256 sums as runs 16, 18 and 19
+recorded.
+
+Release 1.0's sign-off, from its log (the checks that passed without a note
+are left out):
+
+::
+
+   PASS  rtl          7 of 7 items passed, 1853 s
+   PASS  gatesim      24 of 24 items passed, 2322 s
+   PASS  drc          3 of 3 items passed, 2463 s
+   PASS  mutants      2 of 2 items passed, 2702 s
+           note: survivor 23 (all): ... u_deskew.stage2_count
+           note: survivor 107 (control): ... u_lane_rx1.load
+           note: survivor 109 (control): ... u_delay1.cross_index
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS keflavik_dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+ECO 1's sign-off:
+
+::
+
+   PASS  frozen       7 of 7 items passed, 234 s
+   PASS  equiv        6 of 6 items passed, 272 s
+   PASS  coverage     3 of 3 items passed, 1179 s
+   PASS  bench        20 of 20 items passed, 1736 s
+   FAIL  rtl          5 of 6 items passed, 2875 s
+           fail registers: 2 of 20375 registers' next states differ from the RTL: u_lms0.product[0][31], u_lms0.product[0][32] [open: tool: ...]
+           note: 1 registers of the RTL have no partner: u_lms0.partial_row[0][63]
+           note: 1 registers of the final netlist have no partner: u_lms0.partial_row[0][0][31]
+   PASS  gatesim      24 of 24 items passed, 2878 s
+   PASS  drc          3 of 3 items passed, 2905 s
+   PASS  mutants      2 of 2 items passed, 3151 s
+           note: survivor 23 (all): ... u_deskew.stage2_count
+           note: survivor 106 (control): ... u_lane_rx1.load
+           note: survivor 108 (control): ... u_delay1.cross_index
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL keflavik_dpd_eco1 (not signed off): 29 passed; failed: rtl; not applicable: antenna, rebuilt, levels, faults
+
+ECO 1's coverage reached 1,365 of 1,366 lines (99.927%) and 722 of 727
+branches (99.312%). Its mutants check caught 29 of 30 over all modules and 18
+of 20 in control logic. The goals check gave 103 cells added, 8 removed, 0
+resized, 0 moved and 208 nets rerouted. Release 1.0's mutants check also
+caught 29 of 30 and 18 of 20, since mutant 19 has been caught from run 14 on.
+
+Every own check of both layouts ran to its end: 19 runs on release 1.0 (the
+bad cases and the model's self-test counted) and 18 on ECO 1. Each passed,
+and each bad case failed as required. On ECO 1 they were:
+
+- ``eco-equiv`` and its bad case;
+- ``eco-bench-bad``: 11 released runs passed and ``hostrate`` failed on
+  release 1.0's RTL;
+- ``eco-bench-bad-command``: the same, on the change's RTL with COMMAND swaps
+  admitted at any level;
+- ``check-gray``, ``check-tree`` and ``check-scan`` (21 chains passed), each
+  with its bad case;
+- ``check-xstate``, ``equiv-final`` and ``views-sdc-check`` (eight cases
+  within 0.5 ps), each with its bad case;
+- ``sdc-gray`` and its six bad copies.
+
+The whole command exits with status 1, because ECO 1's sign-off did not
+pass.

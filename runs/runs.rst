@@ -27,6 +27,7 @@ Run  Commit               Stage reached     WNS (ps)  TNS (ps)  Hold (ps) Overfl
 17   3723c26, ECO 1       SDC read-back     n/a       n/a       n/a       n/a        n/a   n/a           n/a
 18   3723c26, both        release sign-off  +18.7     0         +6.2      0          0     108,421       16,972 (cells)
 19   cf3fcee, both        release sign-off  +18.7     0         +6.2      0          0     108,421       16,972 (cells)
+20   9ac8177, both        release sign-off  +18.7     0         +6.2      0          0     108,421       16,972 (cells)
 ==== ==================== ================= ========= ========= ========= ========== ===== ============= ===============
 
 Runs 3, 5, 6 and 7 give sign-off's figures; run 3 was partial
@@ -60,7 +61,9 @@ ECO 1's SDC read-back after its fix, and run 18 is the release run on that
 commit, with run 16's results and every own check passing. Run 19 is the
 release run on cf3fcee, whose bench makes COMMAND swaps wait; it gave run
 18's verdicts and layouts, and the machine shut down before ECO 1's last own
-checks ended. Records: ``13-release-review.rst``, ``14-eco1-first-rule.rst``,
+checks ended. Run 20 is the release run on 9ac8177, release 1.1's commit,
+with run 19's verdicts and layouts and every own check of both layouts
+passing. Records: ``13-release-review.rst``, ``14-eco1-first-rule.rst``,
 ``15-eco1.rst`` and ``release-1.1.rst``.
 
 RTL freeze
