@@ -138,6 +138,8 @@ The same command on a clean checkout of commit 9ac8177, release 1.1's commit,
 with the same empty environment, passed in 1,201 s (20 minutes), alongside the
 first 20 minutes of run 20. Its ECO 1 bench check ran ``hostrate`` with the
 COMMAND swaps.
+It passed again on commit a607909, which records run 20, in 1,310 s (22
+minutes) with nothing else running.
 
 Run 18
 ------
