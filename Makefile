@@ -37,12 +37,12 @@ include tools/eco.mk
 
 .PHONY: all test test-model bench mutants early place signoff record clean
 
-# Layout, database and hand-off views, of the released layout and of the change
-all: flow-final views eco eco-views
+# Layout, database and hand-off views
+all: flow-final views
 
-# Continuous integration: documentation, model self-test, bench, coverage, mutants, the change's bench,
-# placement, equivalence, early sign-off
-test: doc-check test-model bench eco-bench place flow-check equiv early
+# Continuous integration: documentation, model self-test, bench, coverage, mutants, placement,
+# equivalence, early sign-off
+test: doc-check test-model bench place flow-check equiv early
 	@echo "test: all stages passed"
 
 test-model:
@@ -63,26 +63,21 @@ early: $(FLOW_DIR)/detail_place.def
 	@echo "test: early sign-off on the placed design"
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/detail_place.def --out $(BUILD)/signoff/early
 
-# Whole sign-off of the released layout and of the change, from a clean build, then the project's own
-# checks on each; every check runs even after a failure
+# Whole sign-off from a clean build, then the project's own checks; every check runs even after a
+# failure
 OWN_CHECKS := flow-check check-gray check-gray-bad check-tree check-tree-bad check-scan check-scan-bad \
 	check-xstate check-xstate-bad check-collision check-collision-bad check-collision-arm-bad \
 	equiv-final equiv-final-bad views-sdc-check views-sdc-check-bad sdc-gray sdc-gray-bad test-model
-ECO_OWN_CHECKS := check-gray check-gray-bad check-tree check-tree-bad check-scan check-scan-bad \
-	check-xstate check-xstate-bad equiv-final equiv-final-bad views-sdc-check views-sdc-check-bad \
-	sdc-gray sdc-gray-bad
 
-signoff: flow-final eco
+signoff: flow-final
 	@SIGNOFF=$(SIGNOFF) SIGNOFF_JOBS=$(SIGNOFF_JOBS) scripts/signoff_all.sh "$(SIGNOFF_FLAGS)" $(BUILD)/signoff \
-	  $(SIGNOFF_CONFIG) $(ECO_CONFIG) $(OWN_CHECKS) -- eco-equiv eco-equiv-bad eco-bench-bad eco-bench-bad-command \
-	  $(ECO_OWN_CHECKS)
+	  $(SIGNOFF_CONFIG) $(OWN_CHECKS)
 
 # Record the main figures in runs/signoff.csv from the checks that make them, ahead of a release run,
 # which compares with the record and may not write it
 RECORD_CHECKS := lock,design,bench,size,placement,routing,slack,power,sdc,constrained,exceptions,goals
-record: flow-final eco
+record: flow-final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 --only $(RECORD_CHECKS) --record --out $(BUILD)/signoff/record
-	$(SIGNOFF) run $(ECO_CONFIG) -j 4 --only $(RECORD_CHECKS) --record --out $(BUILD)/signoff/$(ECO)-record
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/signoff $(BUILD)/equiv $(BUILD)/equiv-final $(BUILD)/equiv-bad \

@@ -110,7 +110,7 @@
       "+test=resets",
       "+test=backpressure",
       "+test=registers",
-      "+test=swap",
+      "+test=swap +then=hostrate",
       "+test=fullscale",
       "+test=skew",
       "+test=closedloop",

@@ -39,6 +39,7 @@ module dpd_deskew
   output logic [31:0] pair_hi [2],
   output logic [31:0] pair_base [2],
   output logic [1:0]  pair_frozen,
+  output logic [1:0]  pair_room,
   input  logic [1:0]  pair_pop,
 
   // Released pairs for the capture buffers
@@ -338,7 +339,13 @@ module dpd_deskew
     logic             full;
     logic             push;
 
+    logic [FIFO_AW:0] level;
+
     assign full = write_pointer == {~read_pointer[FIFO_AW], read_pointer[FIFO_AW-1:0]};
+
+    // Room for the pairs that arrive while a host bank access or a commanded swap holds the engine
+    assign level = write_pointer - read_pointer;
+    assign pair_room[band] = level <= (FIFO_AW + 1)'(HOST_LEVEL_LIMIT);
     assign push = stage2_valid && !full;
 
     always_ff @(posedge clk) begin

@@ -11,6 +11,7 @@ module dpd_lms
   input  logic [31:0] pair_hi,
   input  logic [31:0] pair_base,
   input  logic        pair_frozen,
+  input  logic        pair_room,
   output logic        pair_pop,
   input  logic        frozen,
 
@@ -173,7 +174,11 @@ module dpd_lms
   state_t                    state;
   logic [6:0]                init_address;
   logic                      host_pending;
+  logic                      host_waiting;
+  logic                      host_take;
   logic                      swap_commanded;
+  logic                      command_waiting;
+  logic                      command_take;
   logic                      swap_due;
   logic                      swap_due_now;
   logic [8:0]                sweeps_done;
@@ -610,6 +615,19 @@ module dpd_lms
     end
   end
 
+  // Keep a request until the residual FIFO has room for the access's drain
+  assign host_take = (host_req || host_waiting) && pair_room;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      host_waiting <= 1'b0;
+    end else if (host_take) begin
+      host_waiting <= 1'b0;
+    end else if (host_req) begin
+      host_waiting <= 1'b1;
+    end
+  end
+
   // Host request and answer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -617,7 +635,7 @@ module dpd_lms
       host_ack <= 1'b0;
     end else begin
       host_ack <= 1'b0;
-      if (host_req) begin
+      if (host_take) begin
         host_pending <= 1'b1;
       end
       if (state == HOST && !host_ack && (host_write ? host_step == 3'd1 : bank_read_valid)) begin
@@ -633,17 +651,30 @@ module dpd_lms
     end
   end
 
-  // Swap requests: by command, or due after the programmed number of sweeps (at least two). A swap that
-  // fell due at the end of a sweep goes ahead of a command that came with that last pair.
+  // Swap requests: by command, or due after the programmed number of sweeps (at least two). A command
+  // that is pending when a swap starts is served by that swap.
   assign sweeps_done = 9'(sweeps_since_swap) + 9'(sweep_end);
   assign swap_due_now = swap_sweeps != '0 && sweeps_done >= 9'(swap_sweeps) && sweeps_done >= 9'd2;
+
+  // Keep a command until the residual FIFO has room for the swap's stream
+  assign command_take = (swap_command || command_waiting) && pair_room;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      command_waiting <= 1'b0;
+    end else if (command_take) begin
+      command_waiting <= 1'b0;
+    end else if (swap_command) begin
+      command_waiting <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       swap_commanded <= 1'b0;
       swap_due <= 1'b0;
     end else begin
-      swap_commanded <= swap_command || (swap_commanded && !(swap_start && !due_ready));
+      swap_commanded <= command_take || (swap_commanded && !swap_start);
       swap_due <= state != SWAP && !(swap_start && due_ready) && (swap_due || swap_due_now);
     end
   end

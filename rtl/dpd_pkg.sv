@@ -16,6 +16,7 @@ package dpd_pkg;
 
   // Residual pair FIFO
   localparam int PAIR_FIFO_DEPTH = 8;
+  localparam int HOST_LEVEL_LIMIT = 1;
 
   // Scan chains
   localparam int SCAN_CHAINS = 21;

@@ -196,6 +196,7 @@ module keflavik_dpd
   logic [31:0] pair_base [2];
   logic [1:0]  pair_frozen;
   logic [1:0]  pair_pop;
+  logic [1:0]  pair_room;
   logic        capture_valid;
   logic [31:0] capture_data [4];
 
@@ -362,6 +363,7 @@ module keflavik_dpd
     .pair_hi       (pair_hi),
     .pair_base     (pair_base),
     .pair_frozen   (pair_frozen),
+    .pair_room     (pair_room),
     .pair_pop      (pair_pop),
     .capture_valid (capture_valid),
     .capture_data  (capture_data)
@@ -709,6 +711,7 @@ module keflavik_dpd
     .pair_hi      (pair_hi[0]),
     .pair_base    (pair_base[0]),
     .pair_frozen  (pair_frozen[0]),
+    .pair_room    (pair_room[0]),
     .pair_pop     (pair_pop[0]),
     .frozen       (frozen),
     .enable       (lms_enable[0]),
@@ -746,6 +749,7 @@ module keflavik_dpd
     .pair_hi      (pair_hi[1]),
     .pair_base    (pair_base[1]),
     .pair_frozen  (pair_frozen[1]),
+    .pair_room    (pair_room[1]),
     .pair_pop     (pair_pop[1]),
     .frozen       (frozen),
     .enable       (lms_enable[1]),
