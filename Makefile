@@ -32,8 +32,6 @@ include mk/checks.mk
 include mk/views.mk
 include mk/docs.mk
 include mk/sdc.mk
-include mk/eco.mk
-include tools/eco.mk
 
 .PHONY: all test test-model bench mutants early place signoff record clean
 
@@ -81,4 +79,4 @@ record: flow-final
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/signoff $(BUILD)/equiv $(BUILD)/equiv-final $(BUILD)/equiv-bad \
-	  $(BUILD)/equiv-bad.v $(BUILD)/model $(ECO_DIR)
+	  $(BUILD)/equiv-bad.v $(BUILD)/model
