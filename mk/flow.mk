@@ -86,7 +86,8 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def flow/picture.tcl
 $(FLOW_DIR)/%.check.log: $(FLOW_DIR)/%.def $(FLOW_DIR)/scan_swap.def scripts/check_floorplan.py $(FLOW_SETTINGS)
 	@echo "flow: checking $< against the floorplan and scan targets"
 	@$(PYTHON) scripts/check_floorplan.py --settings $(FLOW_SETTINGS) \
-	  --def $< --start $(FLOW_DIR)/scan_swap.def --chains $(FLOW_DIR)/$*.chains.tsv > $@.new 2>&1; \
+	  --def $< --start $(FLOW_DIR)/scan_swap.def --chains $(FLOW_DIR)/$*.chains.tsv \
+	  --unscanned $(FLOW_DIR)/scan_unscanned.txt > $@.new 2>&1; \
 	  status=$$?; cat $@.new; \
 	  if [ $$status -eq 0 ]; then mv $@.new $@; else exit 1; fi
 

@@ -3,6 +3,7 @@
 """Hold a placed layout and the flow's settings to the floorplan and scan targets.
 
 Usage: check_floorplan.py --def PLACED.def --start SCAN_SWAP.def [--settings flow/settings.tcl] [--chains OUT.tsv]
+                          [--unscanned SCAN_UNSCANNED.txt]
 
 The chains are traced from the layout's own nets, through any buffers and inverters that
 repairs put on them, and --chains lists them for the scan shift simulation.
@@ -37,6 +38,12 @@ ALLOWED_ORIENTS = {"N", "FN"}
 LANE_STRIP = 20.0
 GRAY_HALF_PERIMETER = 10.0
 CLOCK_PATH_PINS = ("A", "CLK")
+# The registers that stay out of the chains: the two asynchronously cleared stages of each of the ten
+# reset synchronizers (dpd_reset_sync's release_stage1 and release_stage2), since no scan flop has an
+# asynchronous reset
+RESET_SYNCHRONIZERS = ["u_core_reset", "u_cfg_reset"] + [
+    f"g_lane_reset[{lane}].{unit}" for lane in range(4) for unit in ("u_lane_reset", "u_lane_core_reset")]
+UNSCANNED = sorted(f"{unit}.{stage}" for unit in RESET_SYNCHRONIZERS for stage in ("release_stage1", "release_stage2"))
 
 
 NUMBER = re.compile(r"-?\d+(\.\d+)?")
@@ -292,6 +299,7 @@ def main():
     parser.add_argument("--start", required=True, help="layout after the scan swap, for the starting utilization")
     parser.add_argument("--settings", default="flow/settings.tcl", help="the flow's settings")
     parser.add_argument("--chains", help="file to list the traced chains in")
+    parser.add_argument("--unscanned", help="the scan swap's list of the registers that it left unscanned")
     args = parser.parse_args()
     report = Report()
 
@@ -692,6 +700,27 @@ def main():
         faults.append(f"{len(left_out)} scan flops in no chain, such as {left_out[:3]}")
     report.check("scan chains", not faults, f"{len(CHAIN_CLOCKS)} chains over {len(chained)} of {len(scan_flops)} "
                  f"scan flops, {len(faults)} faults {faults[:4]}")
+
+    # Registers out of the chains: exactly the reset synchronizers' asynchronous stages, in the layout and in
+    # the scan swap's list
+    def register_name(instance):
+        return re.sub(r"\$.*$", "", instance.replace("\\", ""))
+
+    registers = {name for name, master in masters.items() if re.match(r"(DFF|SDF)", master)}
+    plain = sorted(register_name(name) for name in registers if not masters[name].startswith("SDF"))
+    faults = []
+    if plain != UNSCANNED:
+        faults.append(f"layout: {len(plain)} registers without scan, {sorted(set(plain) - set(UNSCANNED))[:3]} "
+                      f"not reset synchronizer stages, {sorted(set(UNSCANNED) - set(plain))[:3]} missing")
+    if args.unscanned:
+        listed = sorted(register_name(line.split("\t")[0]) for line in Path(args.unscanned).read_text().splitlines()
+                        if line.strip())
+        if listed != UNSCANNED:
+            faults.append(f"{args.unscanned}: {len(listed)} registers, {sorted(set(listed) - set(UNSCANNED))[:3]} "
+                          f"not reset synchronizer stages, {sorted(set(UNSCANNED) - set(listed))[:3]} missing")
+    report.check("unscanned registers", not faults,
+                 f"{len(registers) - len(plain)} of {len(registers)} registers scanned, {len(plain)} left out "
+                 f"for {len(UNSCANNED)} reset synchronizer stages, {len(faults)} faults {faults[:2]}")
 
     if args.chains:
         Path(args.chains).write_text("\n".join(listing) + "\n")
