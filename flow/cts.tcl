@@ -9,7 +9,6 @@ set block [ord::get_db_block]
 set_wire_rc -clock -layer $layout::cts(wire_layer)
 
 set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
 
 proc centre {inst} {
     set box [$inst getBBox]
@@ -38,19 +37,15 @@ set sinks [dict size $sinks]
 set hub_x [expr {$sum_x / $sinks}]
 set hub_y [expr {$sum_y / $sinks}]
 
-# Move core_clk below the centroid
-# The pin can move after placement because it carries no data and placement never saw the clock net.
+# Find where core_clk enters
+# The footprint holds the pin below release 1.0's sink centroid, and the trunk runs from it to
+# this netlist's centroid.
 set port [$block findBTerm core_clk]
-set shape [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
-set layer [[$shape getTechLayer] getName]
-set old_x [expr {[$shape xCenter] / double($dbu)}]
-place_pin -pin_name core_clk -layer $layer -location [list $hub_x [expr {[$die yMin] / double($dbu)}]] \
-    -pin_size [list [expr {[$shape getDX] / double($dbu)}] [expr {[$shape getDY] / double($dbu)}]] -force_to_die_boundary
 set shape [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
 set pin_x [expr {[$shape xCenter] / double($dbu)}]
 set pin_y [expr {[$shape yMax] / double($dbu)}]
-puts [format "FLOW-CTS core_clk pin from x %.3f to %.3f um, below the centroid of %d sinks at %.1f %.1f um" \
-    $old_x $pin_x $sinks $hub_x $hub_y]
+puts [format "FLOW-CTS core_clk pin at x %.3f um, %.3f um from the centroid of %d sinks at %.1f %.1f um" \
+    $pin_x [expr {$hub_x - $pin_x}] $sinks $hub_x $hub_y]
 
 # Take the macros off the clock nets
 # The tree builder would give the macros a tree of their own, clocked well before their

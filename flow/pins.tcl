@@ -5,66 +5,93 @@ flow_open floorplan pins
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set die [$block getDieArea]
-foreach side {xMin yMin xMax yMax} {
-    set core_$side [expr {[$core $side] / double($dbu)}]
-    set die_$side [expr {[$die $side] / double($dbu)}]
+
+# Read the footprint's signal pins
+# The chip's top is built around release 1.0's pins, so every pin goes back to its layer, place
+# and size there. The pin placer would move them with each netlist. The supply pins are the
+# power grid's straps.
+set footprint [open $layout::pins(footprint)]
+array set shapes {}
+set name ""
+while {[gets $footprint line] >= 0} {
+    if {[regexp {^\s*- (\S+) \+ NET} $line -> name]} {
+        if {[regexp {\+ USE (POWER|GROUND)} $line]} {
+            set name ""
+        } else {
+            set shapes($name) {}
+        }
+    } elseif {$name ne "" && [regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x0 y0 x1 y1]} {
+        lappend shapes($name) layer $layer box [list $x0 $y0 $x1 $y1]
+    } elseif {$name ne "" && [regexp {\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)} $line -> x y orient]} {
+        if {$orient ne "N"} {
+            flow_fail "footprint pin $name is placed $orient, not N"
+        }
+        lappend shapes($name) at [list $x $y]
+    }
+}
+close $footprint
+
+# Place each signal port's pin
+set placed 0
+foreach bterm [$block getBTerms] {
+    set port [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {![info exists shapes($port)] || [llength $shapes($port)] != 6} {
+        flow_fail "port $port has no single placed shape in $layout::pins(footprint)"
+    }
+    array set shape $shapes($port)
+    lassign $shape(box) x0 y0 x1 y1
+    lassign $shape(at) x y
+    place_pin -pin_name $port -layer $shape(layer) \
+        -location [list [expr {($x + ($x0 + $x1) / 2.0) / $dbu}] [expr {($y + ($y0 + $y1) / 2.0) / $dbu}]] \
+        -pin_size [list [expr {($x1 - $x0) / double($dbu)}] [expr {($y1 - $y0) / double($dbu)}]]
+    unset shapes($port)
+    incr placed
+}
+if {[array size shapes] > 0} {
+    flow_fail "[array size shapes] footprint pins name no port, such as [lrange [array names shapes] 0 4]"
 }
 
-proc port_names {patterns} {
-    set names {}
-    foreach pattern $patterns {
-        foreach port [get_ports $pattern] {
-            lappend names [get_full_name $port]
+# Check each pin against its footprint shape
+set moved {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set pins [$bterm getBPins]
+    set boxes [[lindex $pins 0] getBoxes]
+    if {[llength $pins] != 1 || [llength $boxes] != 1} {
+        lappend moved [$bterm getName]
+        continue
+    }
+    set box [lindex $boxes 0]
+    lappend pin_boxes([$bterm getName]) [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+set footprint [open $layout::pins(footprint)]
+set name ""
+while {[gets $footprint line] >= 0} {
+    if {[regexp {^\s*- (\S+) \+ NET} $line -> name]} {
+        if {[regexp {\+ USE (POWER|GROUND)} $line]} {
+            set name ""
+        }
+        continue
+    }
+    if {$name ne "" && [regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x0 y0 x1 y1]} {
+        set wanted($name) [list $layer $x0 $y0 $x1 $y1]
+    } elseif {$name ne "" && [regexp {\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)} $line -> x y]} {
+        lassign $wanted($name) layer x0 y0 x1 y1
+        set expected [list $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+        if {![info exists pin_boxes($name)] || $pin_boxes($name) ne $expected} {
+            lappend moved $name
         }
     }
-    if {[llength $names] == 0} {
-        flow_fail "no ports match $patterns"
-    }
-    return $names
 }
-
-# Find the east end of the macro rows
-set row_end [expr {$core_xMin + $layout::macros(row_x) + 2 * $layout::macros(channel) + $layout::macros(pair_gap)}]
-foreach {unit master} $layout::macros(north) {
-    set row_end [expr {$row_end + [[[ord::get_db] findMaster $master] getWidth] / double($dbu)}]
+close $footprint
+if {[llength $moved] > 0} {
+    flow_fail "[llength $moved] pins differ from the footprint, such as [lrange $moved 0 4]"
 }
-set east_of_rows [expr {$row_end + $layout::pins(corner_keepout)}]
-set east_end [expr {$die_xMax - $layout::pins(corner_keepout)}]
-
-# Put the lanes on the west edge, lane 0 at the top
-set lane_height [expr {($core_yMax - $core_yMin) / 4.0}]
-for {set lane 0} {$lane < 4} {incr lane} {
-    set top [expr {$core_yMax - $lane * $lane_height}]
-    set_io_pin_constraint -region left:[expr {$top - $lane_height}]-$top \
-        -pin_names [port_names [list lane${lane}_* lane_clk$lane lane_rst_n$lane]]
-}
-
-# Put the carrier inputs on the north edge, east of the band 0 macros
-set span [expr {($east_end - $east_of_rows) / 4.0}]
-for {set carrier 0} {$carrier < 4} {incr carrier} {
-    set west [expr {$east_of_rows + $carrier * $span}]
-    set_io_pin_constraint -region top:$west-[expr {$west + $span}] \
-        -pin_names [port_names s_axis_c${carrier}_*]
-}
-
-# Put the carrier outputs on the east edge, band 0 north and band 1 south
-set span [expr {($core_yMax - $core_yMin) / 4.0}]
-for {set carrier 0} {$carrier < 4} {incr carrier} {
-    set top [expr {$core_yMax - $carrier * $span}]
-    set_io_pin_constraint -region right:[expr {$top - $span}]-$top \
-        -pin_names [port_names m_axis_c${carrier}_*]
-}
-
-# Put the register port, resets, clocks and scan on the south edge, east of the band 1 macros
-set middle [expr {($east_of_rows + $east_end) / 2.0}]
-set_io_pin_constraint -region bottom:$east_of_rows-$middle \
-    -pin_names [port_names {reg_* cfg_clk cfg_rst_n}]
-set_io_pin_constraint -region bottom:$middle-$east_end \
-    -pin_names [port_names {core_clk core_rst_n scan_en test_mode scan_in* scan_out*}]
-
-place_pins -hor_layers $layout::pins(hor_layer) -ver_layers $layout::pins(ver_layer) \
-    -corner_avoidance $layout::pins(corner_keepout)
+puts "FLOW-PINS $placed pins placed as in $layout::pins(footprint)"
 
 flow_save pins

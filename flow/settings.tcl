@@ -81,9 +81,8 @@ namespace eval layout {
     set floorplan(m7_band_pitch) 192
 
     # Pins
-    set pins(hor_layer) M4
-    set pins(ver_layer) M5
-    set pins(corner_keepout) 3.0
+    # Release 1.0's outline and pins, written from a rebuild of its commit by make footprint
+    set pins(footprint) [flow_env FLOW_FOOTPRINT signoff/keflavik_dpd.footprint.def]
 
     # Macros
     # Each row runs west to east from row_x, in facing pairs: the first macro of a pair is

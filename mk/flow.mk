@@ -6,6 +6,7 @@ FLOW_SDC_SOURCES ?= constraints/func.sdc
 FLOW_SETTINGS := flow/settings.tcl
 FLOW_ECO_SCRIPTS ?= $(sort $(wildcard eco/*.tcl))
 TOP ?= keflavik_dpd
+FOOTPRINT := signoff/$(TOP).footprint.def
 PNR ?= $(LAYOUT_RUN)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD ?= openroad
@@ -39,6 +40,7 @@ flow_route := route.tcl $(FLOW_DIR)/global_route.odb route
 flow_eco := eco.tcl $(FLOW_DIR)/route.odb route
 flow_final := final.tcl $(FLOW_DIR)/eco.odb route
 flow_inputs_eco := $(FLOW_ECO_SCRIPTS)
+flow_inputs_pins := $(FOOTPRINT)
 
 # The fingerprint of a stage's settings: its arrays, the common one and the procedures
 flow_settings = printf '%s\n' 'source $(FLOW_SETTINGS)' \
@@ -128,3 +130,12 @@ flow-final: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.check.
 
 flow-clean:
 	rm -rf $(FLOW_DIR)
+
+
+# Footprint that the pins stage places the pins from and sign-off's frozen check holds the layout to:
+# release 1.0's outline and pins, written from a rebuild of its commit (about an hour); the DEF is
+# committed
+FOOTPRINT_COMMIT := 5ecf353
+.PHONY: footprint
+footprint:
+	scripts/footprint.sh $(FOOTPRINT_COMMIT) $(BUILD)/release-1.0 $(FOOTPRINT)

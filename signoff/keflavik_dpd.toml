@@ -11,3 +11,9 @@ build = "build"
 synth = "$build/synth/keflavik_dpd.v"
 def = "$build/flow/final.def"
 gds = "$build/flow/final.gds"
+
+# Release 1.0's footprint, which the chip's top was built around: its outline and pins, written from a
+# rebuild of commit 5ecf353 by make footprint
+[frozen]
+start = "signoff/keflavik_dpd.footprint.def"
+keep = ["ports", "pins", "pin_order", "outline"]
