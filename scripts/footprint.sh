@@ -16,4 +16,5 @@ git -C "$folder" checkout -q --detach "$commit"
 echo "footprint: building the final DEF of $commit in $folder"
 make -C "$folder" --no-print-directory build/flow/final.def
 python3 "$here/scripts/footprint_def.py" --def "$folder/build/flow/final.def" --out "$out" \
-  --source "release 1.0, commit $commit, rebuilt from that commit"
+  --source "release 1.0, commit $commit, rebuilt from that commit" \
+  --macro fakeram_256x64 --macro fakeregfile_128x64 --macro fakeram7_256x32
