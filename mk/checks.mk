@@ -93,3 +93,30 @@ report-paths-bad: $(CHECKS_SPEF)
 	  if [ $$(grep -c '^paths: FAIL' $(CHECKS_DIR)/bad/paths.log) -ne 1 ]; then \
 	    echo "checks: the worst path report failed on more than the func hold slack"; exit 1; fi
 	@echo "checks: the worst path report failed as expected"
+
+# Power by unit and class at SS, from the power check of the whole sign-off
+# make power-table POWER_TABLE=runs/power_table.rst renews the committed table.
+POWER_TABLE ?= $(CHECKS_DIR)/power_table.rst
+POWER_CHECK = $(CHECKS_SIGNOFF)/power
+POWER_INPUTS = --activity $(CHECKS_SIGNOFF)/activity/activity.tcl --netlist $(CHECKS_SIGNOFF)/layout/final.v \
+	--report-json $(CHECKS_SIGNOFF)/report.json --config $(SIGNOFF_CONFIG)
+
+.PHONY: power-table power-table-bad
+
+power-table:
+	@mkdir -p $(dir $(POWER_TABLE))
+	@$(PYTHON) scripts/power_table.py $(POWER_CHECK) $(POWER_INPUTS) --output $(POWER_TABLE)
+
+# The table must fail on a line of instances.tsv that it cannot read.
+power-table-bad:
+	@echo "checks: the power table must fail on a line of instances.tsv that it cannot read"
+	@rm -rf $(CHECKS_DIR)/bad/power && mkdir -p $(CHECKS_DIR)/bad/power
+	@cp $(POWER_CHECK)/instances.tsv $(POWER_CHECK)/clocks.log $(POWER_CHECK)/power.tcl $(CHECKS_DIR)/bad/power/
+	@printf 'u_basis0.extra\tINVx1_ASAP7_75t_R\t1e-6\n' >> $(CHECKS_DIR)/bad/power/instances.tsv
+	@$(PYTHON) scripts/power_table.py $(CHECKS_DIR)/bad/power $(POWER_INPUTS) --output $(CHECKS_DIR)/bad/power_table.rst \
+	  > $(CHECKS_DIR)/bad/power.log 2>&1; status=$$?; \
+	  cat $(CHECKS_DIR)/bad/power.log; \
+	  if [ $$status -ne 1 ]; then echo "checks: the power table ended with status $$status, not 1"; exit 1; fi; \
+	  grep -q "^power: FAIL .*instances.tsv line [0-9]*: expected 6 fields" $(CHECKS_DIR)/bad/power.log \
+	    || { echo "checks: the power table did not fail on the extra line"; exit 1; }
+	@echo "checks: the power table failed as expected"
