@@ -148,6 +148,14 @@ proc clock_arrival {pin} {
     return $late
 }
 
+# Time the built trees
+# The macros are matched to their registers in the view that the repair and sign-off use. With the
+# constraints of the unbuilt tree, u_capture0's clock came out 46 ps ahead of every register.
+set ::clock_tree_built 1
+flow_read_sdc $layout::flow(reports)/cts.built.sdc.log
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
 # Hang each macro beside its registers
 # A macro clock pin loads as much as 60 flops, so it gets a buffer of its own.
 foreach {inst pins} $macro_clocks {
@@ -265,9 +273,6 @@ for {set lane 0} {$lane < 4} {incr lane} {
 }
 
 # Repair against the built trees
-set ::clock_tree_built 1
-flow_read_sdc $layout::flow(reports)/cts.built.sdc.log
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup
 repair_timing -hold -hold_margin $layout::cts(hold_margin)
