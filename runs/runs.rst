@@ -28,6 +28,10 @@ Run  Commit               Stage reached     WNS (ps)  TNS (ps)  Hold (ps) Overfl
 18   3723c26, both        release sign-off  +18.7     0         +6.2      0          0     108,421       16,972 (cells)
 19   cf3fcee, both        release sign-off  +18.7     0         +6.2      0          0     108,421       16,972 (cells)
 20   9ac8177, both        release sign-off  +18.7     0         +6.2      0          0     108,421       16,972 (cells)
+21   602287e              CI, GDS           +11.3     0         +8.8      0          n/a   n/a           n/a
+22   5ecf353 rebuilt      footprint, power  +29.2     0         +6.2      n/a        n/a   108,326       16,963 (cells)
+23   cc337d7              whole sign-off    +29.0     0         +8.2      0          0     109,890       17,060 (cells)
+24   8e961f9              record            +22.8     0         +7.3      0          n/a   108,020       16,928 (cells)
 ==== ==================== ================= ========= ========= ========= ========== ===== ============= ===============
 
 Runs 3, 5, 6 and 7 give sign-off's figures; run 3 was partial
@@ -66,6 +70,15 @@ with run 19's verdicts and layouts and every own check of both layouts
 passing. Records: ``13-release-review.rst``, ``14-eco1-first-rule.rst``,
 ``15-eco1.rst`` and ``release-1.1.rst``.
 
+Runs 21 to 24 implement release 1.2 from RTL with ECO 1 in the source
+(``21-release-1.2.rst``). Run 21 is continuous integration and the flow on the
+fold, commit 602287e, whose pins the pin placer chose; the row gives the
+flow's own figures. Run 22 rebuilt release 1.0 from its commit, equal to run
+12, and wrote the footprint from it; the row gives run 12's figures, which it
+shares. Run 23 is ``make signoff`` on the first layout of release 1.2, with
+SIGNOFF PASS and a core tree skew of 84.6 ps in the clock tree report. Run 24
+is ``make record`` on the layout with the clock tree fix.
+
 RTL freeze
 ----------
 
@@ -78,10 +91,7 @@ The RTL freeze held until the hand-off review, which found four RTL faults
 (cases H1 to H4 of the design review); they were fixed with directed tests
 that fail on the frozen RTL, and the outline did not change.
 
-The layout picture ``keflavik_dpd.png`` is ``build/flow/final.png`` of run 12
+The layout picture ``keflavik_dpd.png`` is ``build/flow/final.png`` of run 24
 (``make build/flow/final.png``), reduced to 800 pixels and 32 colours with
-ImageMagick's ``convert``. ``keflavik_dpd_eco1.png`` is ECO 1's
-``build/eco1/flow/final.png`` (``make eco-check
-ECO_CHECK=build/eco1/flow/final.png``), reduced the same way. It was drawn
-from the ECO layout of run 15's build, whose final DEF equals run 16's byte for
-byte.
+ImageMagick's ``convert``. The pictures of release 1.0 (run 12) and of release
+1.1 (``keflavik_dpd_eco1.png``, run 15) are in the history at commit 9ac8177.
