@@ -560,8 +560,8 @@ model.host_wait``, whose self-tests run in ``make test-model``.
        ``command_waiting`` until the FIFO has room.
      - the schedule calculation (read, command, read at every interval);
        test=hostrate, whose 48 COMMAND swaps at the minimum swap interval
-       wait for room and overflow the FIFO without the rule (``make
-       eco-bench-bad-command``)
+       wait for room and overflowed the FIFO without the rule at release 1.1
+       (runs 19 and 20)
    * - E4
      - serious
      - The interface lets a lane's valid be high in consecutive lane cycles,
