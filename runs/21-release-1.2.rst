@@ -24,7 +24,7 @@ constraints and flow settings on release 1.0's footprint. Four runs record it:
   record`` and the clock tree, Gray pointer, scan shift and SDC read-back
   checks. It wrote the figures in ``runs/signoff.csv``.
 
-The release run follows these.
+Runs 25 and 26 are the release runs (``runs/release-1.2.rst``).
 
 The fold
 --------
@@ -140,4 +140,4 @@ Not checked
   release run check the layout.
 - Run 24 ran the record's checks and four own checks. The other checks ran on
   run 23's layout, which differs from run 24's only in the clock tree stage
-  and after it, and the release run runs them all on the final layout.
+  and after it, and the release runs 25 and 26 ran them all on the final layout.

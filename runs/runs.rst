@@ -32,6 +32,8 @@ Run  Commit               Stage reached     WNS (ps)  TNS (ps)  Hold (ps) Overfl
 22   5ecf353 rebuilt      footprint, power  +29.2     0         +6.2      n/a        n/a   108,326       16,963 (cells)
 23   cc337d7              whole sign-off    +29.0     0         +8.2      0          0     109,890       17,060 (cells)
 24   8e961f9              record            +22.8     0         +7.3      0          n/a   108,020       16,928 (cells)
+25   044d09b              release sign-off  +22.8     0         +7.3      0          0     108,020       16,928 (cells)
+26   a79f6f4              release sign-off  +22.8     0         +7.3      0          0     108,020       16,928 (cells)
 ==== ==================== ================= ========= ========= ========= ========== ===== ============= ===============
 
 Runs 3, 5, 6 and 7 give sign-off's figures; run 3 was partial
@@ -77,7 +79,11 @@ flow's own figures. Run 22 rebuilt release 1.0 from its commit, equal to run
 12, and wrote the footprint from it; the row gives run 12's figures, which it
 shares. Run 23 is ``make signoff`` on the first layout of release 1.2, with
 SIGNOFF PASS and a core tree skew of 84.6 ps in the clock tree report. Run 24
-is ``make record`` on the layout with the clock tree fix.
+is ``make record`` on the layout with the clock tree fix. Runs 25 and 26 are
+release runs from clean checkouts, with run 24's layout byte for byte and
+SIGNOFF PASS. Run 25 ran where no locked testbench lay beside the checkout,
+so its lock check compared nothing, and run 26, the release run of version
+1.2, repeats it with the lock compared (``release-1.2.rst``).
 
 RTL freeze
 ----------
