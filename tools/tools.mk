@@ -68,7 +68,7 @@ simulate = $(SIM_RUN) -f $(1) --top $(2) --seed $(3)
 # low, because the chains exist only in the netlist.
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_FINAL_NETLIST ?= $(EQUIV_NETLIST)
-EQUIV_STAGES ?= $(SYNTH_DIR)/stages
+EQUIV_STAGES ?= $(SYNTH_DIR)/hints
 EQUIV_DIR ?= $(abspath $(shell readlink -f $(BUILD)))/equiv
 EQUIV_FINAL_DIR ?= $(EQUIV_DIR)-final
 EQUIV_BAD_DIR ?= $(EQUIV_DIR)-bad
@@ -109,6 +109,7 @@ printf '%s\n' \
     "clock: [$(subst $(space),$(comma)$(space),$(strip $(EQUIV_CLOCKS)))]" \
     "control_rule: off" \
     "constants: {scan_en: 0}" \
+    "clock_gates: as_enables" \
     "ignored_cells: [$(call quoted,$(EQUIV_PHYSICAL_CELLS))]" \
     "hints: ['in/stages']" \
     "report_json: 'report.json'" \
