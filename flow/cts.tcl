@@ -180,24 +180,39 @@ foreach {inst pins} $macro_clocks {
     }
     set leaf [$block findNet $leaf_name]
 
-    # Collect the leaf's ancestors
+    # Collect the ungated nets above the leaf
+    # A macro must never sit behind a clock gate, since it needs its clock on cycles that no register
+    # beside it loads. The climb passes a gate through its clock pin and keeps only the nets above the
+    # topmost gate.
     set ancestors {}
+    set gates 0
     set net $leaf
-    while {[llength $ancestors] < 3} {
+    while {$net ne "NULL"} {
         set driver NULL
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 set driver [$iterm getInst]
             }
         }
-        if {$driver eq "NULL" || [$driver findITerm A] eq "NULL" || [[$driver findITerm A] getNet] eq "NULL"} {
+        if {$driver eq "NULL"} {
             break
         }
-        set net [[$driver findITerm A] getNet]
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            set input [$driver findITerm CLK]
+            set ancestors {}
+            incr gates
+        } else {
+            set input [$driver findITerm A]
+        }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            break
+        }
+        set net [$input getNet]
         lappend ancestors $net
     }
+    set ancestors [lrange $ancestors 0 2]
     if {[llength $ancestors] == 0} {
-        flow_fail "the clock leaf $leaf_name has no buffer above it"
+        flow_fail "the clock leaf $leaf_name has no ungated buffer above it"
     }
 
     set loads {}
@@ -236,8 +251,8 @@ foreach {inst pins} $macro_clocks {
     $input disconnect
     $input connect $net
     replace_cell [get_full_name $buffer] $size
-    puts [format "FLOW-CTS %s %s by %s under %s, %.1f ps from the mean arrival of %d registers" \
-        [$inst getName] [join $pins /] $size [$net getName] $gap [llength $registers]]
+    puts [format "FLOW-CTS %s %s by %s under %s, %.1f ps from the mean arrival of %d registers behind %d gates" \
+        [$inst getName] [join $pins /] $size [$net getName] $gap [llength $registers] $gates]
 }
 
 # Report the lane trees

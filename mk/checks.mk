@@ -14,7 +14,7 @@ CHECKS_RUN ?=
 CHECKS_INPUTS = --def $(CHECKS_DEF) --spef $(CHECKS_SPEF) --netlist $(CHECKS_NETLIST) \
 	--threads $(CHECKS_THREADS) --openroad $(OPENROAD) $(if $(CHECKS_RUN),--run "$(CHECKS_RUN)")
 
-.PHONY: check-gray check-tree check-gray-bad check-tree-bad report-paths report-paths-bad
+.PHONY: check-gray check-tree check-gray-bad check-tree-bad check-tree-gated-bad report-paths report-paths-bad
 
 # Extract the routed layout once for both checks
 # The layout is named by its absolute path, which the flow's rules don't match, so that the checks
@@ -62,6 +62,22 @@ check-tree-bad: $(CHECKS_SPEF)
 	  grep -q -- "$$broken" $(CHECKS_DIR)/bad/clock_tree.rst \
 	    || { echo "checks: the clock tree report did not fail on '$$broken'"; exit 1; }; \
 	done
+	@echo "checks: the clock tree report failed as expected"
+
+# The report must fail on a layout in which a macro clock pin hangs behind a clock gate.
+check-tree-gated-bad: $(CHECKS_SPEF)
+	@echo "checks: the clock tree report must fail on a macro clocked behind a clock gate"
+	@mkdir -p $(CHECKS_DIR)/bad
+	@GATE_DEF_IN=$(abspath $(CHECKS_DEF)) GATE_DEF_OUT=$(abspath $(CHECKS_DIR)/bad/gated_macro.def) \
+	  $(OPENROAD) -no_init -exit scripts/gate_macro_clock.tcl > $(CHECKS_DIR)/bad/gated_macro.log 2>&1 \
+	  || { tail -n 20 $(CHECKS_DIR)/bad/gated_macro.log; exit 1; }
+	@grep '^tree: moved' $(CHECKS_DIR)/bad/gated_macro.log
+	@$(PYTHON) scripts/clock_tree.py $(subst --def $(CHECKS_DEF),--def $(CHECKS_DIR)/bad/gated_macro.def,$(CHECKS_INPUTS)) \
+	  --work $(CHECKS_DIR)/bad/gated_tree --report $(CHECKS_DIR)/bad/gated_clock_tree.rst; \
+	status=$$?; \
+	if [ $$status -ne 1 ]; then echo "checks: the clock tree report ended with status $$status, not 1"; exit 1; fi; \
+	grep -q -- 'macro clock pin .* is behind the clock gate' $(CHECKS_DIR)/bad/gated_clock_tree.rst \
+	  || { echo "checks: the clock tree report did not fail on the gated macro clock pin"; exit 1; }
 	@echo "checks: the clock tree report failed as expected"
 
 # Worst setup endpoints at SS and hold endpoints at FF in both modes, as an excerpt for the run record

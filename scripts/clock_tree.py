@@ -14,7 +14,7 @@ import layout_check
 LIMITED = ["core_clk", "lane_clk0", "lane_clk1", "lane_clk2", "lane_clk3"]
 LISTED = LIMITED + ["cfg_clk"]
 CORE = "core_clk"
-COLUMNS = ["clock", "kind", "pin", "edge", "early", "late"]
+COLUMNS = ["clock", "kind", "pin", "edge", "early", "late", "gates"]
 KINDS = ("register", "macro")
 SHOWN = 12
 
@@ -30,20 +30,27 @@ def parse_options():
 
 
 def read_pins(path):
-    """{clock: {kind: [(pin, early, late)]}}, the pins that no clock reaches, and the lines not understood."""
+    """{clock: {kind: [(pin, early, late)]}}, the pins that no clock reaches, the macro clock pins behind clock
+    gates, and the lines not understood."""
     clocks = defaultdict(lambda: defaultdict(list))
     unreached = []
+    gated = []
     unparsed = []
     with open(path, newline="") as file:
         lines = file.read().splitlines()
     if not lines or lines[0].split("\t") != COLUMNS:
-        return clocks, unreached, [f"{path} has no header of {' '.join(COLUMNS)}"]
+        return clocks, unreached, gated, [f"{path} has no header of {' '.join(COLUMNS)}"]
     for number, line in enumerate(lines[1:], start=2):
         fields = line.split("\t")
         if len(fields) != len(COLUMNS) or fields[1] not in KINDS:
             unparsed.append(f"{path} line {number}")
             continue
-        clock, kind, pin, _, early, late = fields
+        clock, kind, pin, _, early, late, gates = fields
+        if not gates or (kind == "register" and gates != "-"):
+            unparsed.append(f"{path} line {number}")
+            continue
+        if kind == "macro" and gates != "-":
+            gated.append(f"macro clock pin {pin} is behind the clock gate {gates.replace(',', ' and ')}")
         try:
             early, late = float(early), float(late)
         except ValueError:
@@ -53,7 +60,7 @@ def read_pins(path):
             unreached.append(f"{pin} ({clock})")
             continue
         clocks[clock][kind].append((pin, early, late))
-    return clocks, unreached, unparsed
+    return clocks, unreached, gated, unparsed
 
 
 def judge(clocks, options):
@@ -113,7 +120,9 @@ def write_report(path, options, rows, extremes, macros, unreached, violations):
         "tree's sinks, and the skew is the largest less the smallest. Both latencies of the skew come from the "
         "same late analysis, so the shared part of the tree counts alike in both and no common-path credit is "
         "taken. The OCV spread is the largest late latency less the smallest early one, with no common-path "
-        "credit, and is given for information. Clock gates are part of the tree and are not sinks. "
+        "credit, and is given for information. Clock gates are part of the tree and are not sinks. Every macro "
+        f"clock pin must hang on {CORE} with no clock gate above it, since a macro needs its clock on cycles in "
+        "which none of its registers loads. "
         f"The core tree and each lane tree may have at most {options.max_skew:g} ps of skew and "
         f"{options.max_insertion:g} ps of insertion delay.",
         "",
@@ -162,7 +171,7 @@ def main():
 
     # Judge each tree
     try:
-        clocks, unreached, unparsed = read_pins(Path(options.work) / "clock_tree_slow.tsv")
+        clocks, unreached, gated, unparsed = read_pins(Path(options.work) / "clock_tree_slow.tsv")
     except OSError as error:
         print(f"tree: ERROR {error}")
         return 2
@@ -170,6 +179,7 @@ def main():
         print(f"tree: ERROR {len(unparsed)} lines not understood, the first {unparsed[0]}")
         return 2
     rows, extremes, violations = judge(clocks, options)
+    violations += gated
     if unreached:
         violations.append(f"{len(unreached)} clock pins have no clock arrival")
     macros = [[pin, clock, f"{early:.1f}", f"{late:.1f}"]
