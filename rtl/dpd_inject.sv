@@ -170,6 +170,40 @@ module dpd_inject #(
     end
   end
 
+  // Clock each stage of the sum only in the steps whose values the next stage takes
+  logic select_clk;
+  logic product_clk;
+  logic phase_clk;
+  logic accumulate_clk;
+
+  dpd_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (|step[9:6]),
+    .test_enable (test_enable),
+    .gated_clk   (select_clk)
+  );
+
+  dpd_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (|step[10:7]),
+    .test_enable (test_enable),
+    .gated_clk   (product_clk)
+  );
+
+  dpd_clock_gate u_phase_gate (
+    .clk         (clk),
+    .enable      (|step[11:8]),
+    .test_enable (test_enable),
+    .gated_clk   (phase_clk)
+  );
+
+  dpd_clock_gate u_accumulate_gate (
+    .clk         (clk),
+    .enable      (|step[11:9]),
+    .test_enable (test_enable),
+    .gated_clk   (accumulate_clk)
+  );
+
   // Complex multipliers
   logic signed [24:0] common_high [TAPS];
   logic signed [24:0] common_low [TAPS];
@@ -194,7 +228,7 @@ module dpd_inject #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge select_clk) begin
       coef_common <= coefficient[15:0];
       coef_re_weight <= 17'(signed'(coefficient[31:16])) - 17'(signed'(coefficient[15:0]));
       coef_im_weight <= 17'(signed'(coefficient[15:0])) + 17'(signed'(coefficient[31:16]));
@@ -229,7 +263,7 @@ module dpd_inject #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge select_clk) begin
       term_re <= term[15:0];
       term_im <= term[31:16];
       term_sum <= 17'(signed'(term[15:0])) + 17'(signed'(term[31:16]));
@@ -237,7 +271,7 @@ module dpd_inject #(
 
     // Multiply coefficient by term
     dpd_mul_complex u_product (
-      .clk         (clk),
+      .clk         (product_clk),
       .x_re        (term_re),
       .x_im        (term_im),
       .x_sum       (term_sum),
@@ -270,7 +304,7 @@ module dpd_inject #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge phase_clk) begin
     phase_re <= phase_sum_re;
     phase_im <= phase_sum_im;
   end
@@ -296,7 +330,7 @@ module dpd_inject #(
     total_im = sum_im + ACC_WIDTH'(phase_im);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge accumulate_clk) begin
     accumulator_re <= total_re;
     accumulator_im <= total_im;
   end
