@@ -88,10 +88,20 @@ module dpd_basis (
     end
   end
 
+  // Clock the squarer in the steps whose squares are added; the square of step 2 is never read
+  logic square_clk;
+
+  dpd_clock_gate u_square_gate (
+    .clk         (clk),
+    .enable      (start | step[1] | step[3]),
+    .test_enable (test_enable),
+    .gated_clk   (square_clk)
+  );
+
   dpd_mul_square #(
     .WIDTH (17)
   ) u_power_square (
-    .clk    (clk),
+    .clk    (square_clk),
     .a      (power_operand),
     .square (power_square)
   );
@@ -129,12 +139,22 @@ module dpd_basis (
   assign scale_power = (step[3] | step[4]) ? {1'b0, power} : {1'b0, power2};
   assign scale_sample = (step[3] | step[5]) ? hold[15:0] : hold[31:16];
 
+  // Clock the scaling multiplier for its four products
+  logic scale_clk;
+
+  dpd_clock_gate u_scale_gate (
+    .clk         (clk),
+    .enable      (|step[6:3]),
+    .test_enable (test_enable),
+    .gated_clk   (scale_clk)
+  );
+
   dpd_mul_split #(
     .A_WIDTH   (18),
     .B_WIDTH   (16),
     .LOW_WIDTH (8)
   ) u_scale_mul (
-    .clk  (clk),
+    .clk  (scale_clk),
     .a    (scale_power),
     .b    (scale_sample),
     .high (scale_high),
@@ -167,11 +187,42 @@ module dpd_basis (
   logic [15:0] scaled_1;
   logic [15:0] scaled_2;
   logic [15:0] scaled_3;
+  logic        scaled_1_clk;
+  logic        scaled_2_clk;
+  logic        scaled_3_clk;
   logic        term_clk;
 
-  always_ff @(posedge clk) begin
+  // Shift each value only as far as step 7 needs it
+  dpd_clock_gate u_scaled_1_gate (
+    .clk         (clk),
+    .enable      (|step[6:4]),
+    .test_enable (test_enable),
+    .gated_clk   (scaled_1_clk)
+  );
+
+  dpd_clock_gate u_scaled_2_gate (
+    .clk         (clk),
+    .enable      (step[5] | step[6]),
+    .test_enable (test_enable),
+    .gated_clk   (scaled_2_clk)
+  );
+
+  dpd_clock_gate u_scaled_3_gate (
+    .clk         (clk),
+    .enable      (step[6]),
+    .test_enable (test_enable),
+    .gated_clk   (scaled_3_clk)
+  );
+
+  always_ff @(posedge scaled_1_clk) begin
     scaled_1 <= scaled;
+  end
+
+  always_ff @(posedge scaled_2_clk) begin
     scaled_2 <= scaled_1;
+  end
+
+  always_ff @(posedge scaled_3_clk) begin
     scaled_3 <= scaled_2;
   end
 
