@@ -6,6 +6,8 @@ module dpd_nco (
   input  logic        start,
   input  logic [31:0] freq [8],
   input  logic [3:0]  lookup,
+  input  logic        lookup_clk,
+  input  logic        table_clk,
   output logic [14:0] near [2],
   output logic [14:0] far [2],
   output logic [1:0]  quadrant [2]
@@ -36,9 +38,11 @@ module dpd_nco (
     logic [14:0] near_value;
     logic [14:0] far_value;
 
-    always_ff @(posedge clk) begin
-      pair_index <= '0;
-      for (int j = 0; j < 4; j++) begin
+    // Take the index of the pair that the lookup names. The mixer clocks this stage in lookup cycles
+    // only, so the first pair's index is the default.
+    always_ff @(posedge lookup_clk) begin
+      pair_index <= slot_index[u];
+      for (int j = 1; j < 4; j++) begin
         if (lookup[j]) begin
           pair_index <= slot_index[2*j+u];
         end
@@ -55,7 +59,7 @@ module dpd_nco (
       .value   (far_value)
     );
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge table_clk) begin
       near[u] <= near_value;
       far[u] <= far_value;
       quadrant[u] <= pair_index[9:8];

@@ -52,7 +52,50 @@ module dpd_xmix (
     end
   end
 
-  // NCO table values of the pair reach the rotation operands at step 3 + j
+  // Clock stage s of the pairs in steps s to s + 3 only
+  logic square_clk;
+  logic product_operand_clk;
+  logic product_clk;
+  logic rotation_operand_clk;
+  logic rotation_clk;
+
+  dpd_clock_gate u_square_gate (
+    .clk         (clk),
+    .enable      (start | (|step[3:1])),
+    .test_enable (test_enable),
+    .gated_clk   (square_clk)
+  );
+
+  dpd_clock_gate u_product_operand_gate (
+    .clk         (clk),
+    .enable      (|step[4:1]),
+    .test_enable (test_enable),
+    .gated_clk   (product_operand_clk)
+  );
+
+  dpd_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (|step[5:2]),
+    .test_enable (test_enable),
+    .gated_clk   (product_clk)
+  );
+
+  dpd_clock_gate u_rotation_operand_gate (
+    .clk         (clk),
+    .enable      (|step[6:3]),
+    .test_enable (test_enable),
+    .gated_clk   (rotation_operand_clk)
+  );
+
+  dpd_clock_gate u_rotation_gate (
+    .clk         (clk),
+    .enable      (|step[7:4]),
+    .test_enable (test_enable),
+    .gated_clk   (rotation_clk)
+  );
+
+  // NCO table values of the pair reach the rotation operands at step 3 + j; the index loads in the
+  // steps of the product operands and the values in those of the product
   logic [14:0] nco_near [2];
   logic [14:0] nco_far [2];
   logic [1:0]  nco_quadrant [2];
@@ -64,6 +107,8 @@ module dpd_xmix (
     .start       (start),
     .freq        (freq),
     .lookup      (step[4:1]),
+    .lookup_clk  (product_operand_clk),
+    .table_clk   (product_clk),
     .near        (nco_near),
     .far         (nco_far),
     .quadrant    (nco_quadrant)
@@ -81,7 +126,11 @@ module dpd_xmix (
     logic [3:0]         select_c;
     logic [31:0]        sample_a;
     logic [31:0]        sample_c;
-    logic [3:0]         gain_stage [5];
+    logic [3:0]         square_gain;
+    logic [3:0]         product_operand_gain;
+    logic [3:0]         product_gain;
+    logic [3:0]         rotation_operand_gain;
+    logic [3:0]         rotation_gain;
     logic [30:0]        ii;
     logic [30:0]        qq;
     logic signed [23:0] iq_high;
@@ -123,18 +172,31 @@ module dpd_xmix (
       end
     end
 
-    always_ff @(posedge clk) begin
-      gain_stage[0] <= pair_gain;
-      for (int s = 1; s < 5; s++) begin
-        gain_stage[s] <= gain_stage[s-1];
-      end
+    always_ff @(posedge square_clk) begin
+      square_gain <= pair_gain;
+    end
+
+    always_ff @(posedge product_operand_clk) begin
+      product_operand_gain <= square_gain;
+    end
+
+    always_ff @(posedge product_clk) begin
+      product_gain <= product_operand_gain;
+    end
+
+    always_ff @(posedge rotation_operand_clk) begin
+      rotation_operand_gain <= product_gain;
+    end
+
+    always_ff @(posedge rotation_clk) begin
+      rotation_gain <= rotation_operand_gain;
     end
 
     // Square x_a: ai * ai, aq * aq, ai * aq
     dpd_mul_square #(
       .WIDTH (16)
     ) u_ii (
-      .clk    (clk),
+      .clk    (square_clk),
       .a      (sample_a[15:0]),
       .square (ii)
     );
@@ -142,7 +204,7 @@ module dpd_xmix (
     dpd_mul_square #(
       .WIDTH (16)
     ) u_qq (
-      .clk    (clk),
+      .clk    (square_clk),
       .a      (sample_a[31:16]),
       .square (qq)
     );
@@ -152,7 +214,7 @@ module dpd_xmix (
       .B_WIDTH   (16),
       .LOW_WIDTH (8)
     ) u_iq (
-      .clk  (clk),
+      .clk  (square_clk),
       .a    (sample_a[15:0]),
       .b    (sample_a[31:16]),
       .high (iq_high),
@@ -160,7 +222,7 @@ module dpd_xmix (
     );
 
     // Keep x_c for the product
-    always_ff @(posedge clk) begin
+    always_ff @(posedge square_clk) begin
       conj_source <= sample_c;
     end
 
@@ -176,7 +238,7 @@ module dpd_xmix (
     assign square_im_next = saturate(((join_partial(25'(iq_high), 25'(iq_low)) <<< 1)
                                       + 35'sd16384) >>> 15);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge product_operand_clk) begin
       square_re <= square_re_next;
       square_im <= square_im_next;
       square_sum <= 17'(signed'(square_re_next)) + 17'(signed'(square_im_next));
@@ -187,7 +249,7 @@ module dpd_xmix (
     logic signed [16:0] conj_re_weight;
     logic signed [16:0] conj_im_weight;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge product_operand_clk) begin
       conj_common <= conj_source[15:0];
       conj_re_weight <= 17'(signed'(conj_source[15:0])) + 17'(signed'(conj_source[31:16]));
       conj_im_weight <= 17'(signed'(conj_source[31:16])) - 17'(signed'(conj_source[15:0]));
@@ -202,7 +264,7 @@ module dpd_xmix (
     logic signed [23:0] product_im_low;
 
     dpd_mul_complex u_product (
-      .clk         (clk),
+      .clk         (product_clk),
       .x_re        (square_re),
       .x_im        (square_im),
       .x_sum       (square_sum),
@@ -231,7 +293,7 @@ module dpd_xmix (
                                       - join_partial(product_re_high, 25'(product_re_low))
                                       + 35'sd16384) >>> 15);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge rotation_operand_clk) begin
       product_re <= product_re_next;
       product_im <= product_im_next;
       product_sum <= 17'(signed'(product_re_next)) + 17'(signed'(product_im_next));
@@ -254,7 +316,7 @@ module dpd_xmix (
     assign magnitude_re = {2'b00, swap ? nco_far[u] : nco_near[u]};
     assign magnitude_im = {2'b00, swap ? nco_near[u] : nco_far[u]};
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge rotation_operand_clk) begin
       nco_common <= 16'((magnitude_re ^ {17{negate_re}}) + 17'(negate_re));
       nco_re_weight <= (magnitude_im ^ {17{negate_im}}) + (magnitude_re ^ {17{!negate_re}})
                        + 17'(negate_im) + 17'(!negate_re);
@@ -271,7 +333,7 @@ module dpd_xmix (
     logic signed [23:0] rotation_im_low;
 
     dpd_mul_complex u_rotation (
-      .clk         (clk),
+      .clk         (rotation_clk),
       .x_re        (product_re),
       .x_im        (product_im),
       .x_sum       (product_sum),
@@ -293,7 +355,7 @@ module dpd_xmix (
     logic signed [34:0] raw_im;
 
     always_comb begin
-      term_gain = gain_stage[4];
+      term_gain = rotation_gain;
       rounding = (term_gain == 4'd15) ? 35'sd0 : (35'sd1 <<< (4'd14 - term_gain));
       raw_re = join_partial(rotation_common_high, rotation_common_low)
                - join_partial(rotation_im_high, 25'(rotation_im_low)) + rounding;
