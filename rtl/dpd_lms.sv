@@ -4,6 +4,7 @@ module dpd_lms
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   // Residual pairs
   input  logic        pair_valid,
@@ -69,7 +70,6 @@ module dpd_lms
   } state_t;
 
   typedef struct packed {
-    logic       valid;
     logic       rotate;
     logic       carrier;
     logic [1:0] term;
@@ -79,7 +79,6 @@ module dpd_lms
   } op_t;
 
   typedef struct packed {
-    logic       write;
     logic       carrier;
     logic [1:0] term;
     logic [2:0] tap;
@@ -214,6 +213,7 @@ module dpd_lms
   logic [31:0]               error_rotated [2];
 
   // Product pipeline
+  logic                            issue_valid;
   op_t                             issue_op;
   logic [31:0]                     issue_x;
   logic [31:0]                     issue_y;
@@ -227,6 +227,9 @@ module dpd_lms
   op_t                             op2;
   op_t                             op3;
   write_op_t                       op4;
+  logic [3:0]                      op_valid;
+  logic                            update_write;
+  logic                            write_valid;
   logic                            conj0;
   logic                            conj1;
   logic                            conj2;
@@ -264,6 +267,15 @@ module dpd_lms
   logic [2:0]                    swap_read_pipe;
   logic [5:0]                    swap_addr_pipe [3];
   logic [5:0]                    swap_addr;
+
+  // Gated clocks of the product pipeline, the bank's write port and the swap addresses
+  logic issue_clk;
+  logic partial_clk;
+  logic product_clk;
+  logic result_clk;
+  logic scale_clk;
+  logic write_clk;
+  logic swap_address_clk;
 
   // Pair intake
   assign discard = !bank_ready || !enable || pair_frozen;
@@ -366,6 +378,7 @@ module dpd_lms
 
   // Issue one complex product a cycle: rotations at ages 1 and 2, updates at ages 9 to 12
   always_comb begin
+    issue_valid = 1'b0;
     issue_op = '0;
     issue_x = frame_lo;
     issue_y = frame_rotation[0];
@@ -373,17 +386,17 @@ module dpd_lms
     issue_op.shift = update_shift;
     issue_op.tap = update_tap;
     if (age[0]) begin
-      issue_op.valid = 1'b1;
+      issue_valid = 1'b1;
       issue_op.rotate = 1'b1;
       issue_op.carrier = 1'b0;
     end else if (age[1]) begin
-      issue_op.valid = 1'b1;
+      issue_valid = 1'b1;
       issue_op.rotate = 1'b1;
       issue_op.carrier = 1'b1;
       issue_x = frame_hi;
       issue_y = frame_rotation[1];
     end else if (|age[11:8]) begin
-      issue_op.valid = 1'b1;
+      issue_valid = 1'b1;
       issue_op.carrier = age[10] || age[11];
       issue_op.term = {update_word, age[9] || age[11]};
       issue_op.fresh = delay_fresh[issue_op.carrier];
@@ -393,13 +406,50 @@ module dpd_lms
     end
   end
 
+  // Clock each stage only when it takes an operation. The operation fields reset with the
+  // engine, so each of these gates also opens in reset.
+  dpd_clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (issue_valid | !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (issue_clk)
+  );
+
+  dpd_clock_gate u_partial_gate (
+    .clk         (clk),
+    .enable      (op_valid[0] | !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (partial_clk)
+  );
+
+  dpd_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (op_valid[1] | !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (product_clk)
+  );
+
+  dpd_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (op_valid[2] | !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (result_clk)
+  );
+
+  dpd_clock_gate u_scale_gate (
+    .clk         (clk),
+    .enable      (update_write | !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (scale_clk)
+  );
+
   // Stage 0: pre-adds of the three-multiply form, x = (a, b), y = (c, d), and Booth digits
   assign x_re = issue_x[15:0];
   assign x_im = issue_x[31:16];
   assign y_re = issue_y[15:0];
   assign y_im = issue_y[31:16];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge issue_clk) begin
     digits_q[0] <= booth_digits(y_re);
     multiplicand_q[0] <= 17'(x_re) + 17'(x_im);
     digits_q[1] <= booth_digits(x_im);
@@ -418,14 +468,14 @@ module dpd_lms
 
     assign {carry_row, sum_row} = booth_reduce(digits_q[m], multiplicand_q[m]);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge partial_clk) begin
       partial_row[m][0] <= sum_row[PRODUCT_WIDTH-2:0];
       partial_row[m][1] <= carry_row[PRODUCT_WIDTH-2:0];
       partial_sign[m] <= sum_row[PRODUCT_WIDTH-1] ^ carry_row[PRODUCT_WIDTH-1];
     end
 
     // Stage 2: final add
-    always_ff @(posedge clk) begin
+    always_ff @(posedge product_clk) begin
       product[m] <= {partial_sign[m], {(PRODUCT_WIDTH-1){1'b0}}} + PRODUCT_WIDTH'(partial_row[m][0])
                     + PRODUCT_WIDTH'(partial_row[m][1]);
     end
@@ -436,29 +486,68 @@ module dpd_lms
   assign product_wide[1] = (PRODUCT_WIDTH+1)'(product[1]);
   assign product_wide[2] = (PRODUCT_WIDTH+1)'(product[2]);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_clk) begin
     result_re <= product_wide[0] - product_wide[1];
     result_im <= conj2 ? product_wide[0] - product_wide[2] : product_wide[0] + product_wide[2];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge partial_clk) begin
     conj1 <= conj0;
+  end
+
+  always_ff @(posedge product_clk) begin
     conj2 <= conj1;
   end
 
+  // Pass the valid bits on every cycle and each operation with its stage
+  assign update_write = op_valid[3] && !op3.rotate && op3.fresh;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      op_valid <= '0;
+      write_valid <= 1'b0;
+    end else begin
+      op_valid <= {op_valid[2:0], issue_valid};
+      write_valid <= update_write;
+    end
+  end
+
+  always_ff @(posedge issue_clk) begin
+    if (!rst_n) begin
       op0 <= '0;
-      op1 <= '0;
-      op2 <= '0;
-      op3 <= '0;
-      op4 <= '0;
     end else begin
       op0 <= issue_op;
+    end
+  end
+
+  always_ff @(posedge partial_clk) begin
+    if (!rst_n) begin
+      op1 <= '0;
+    end else begin
       op1 <= op0;
+    end
+  end
+
+  always_ff @(posedge product_clk) begin
+    if (!rst_n) begin
+      op2 <= '0;
+    end else begin
       op2 <= op1;
+    end
+  end
+
+  always_ff @(posedge result_clk) begin
+    if (!rst_n) begin
+      op3 <= '0;
+    end else begin
       op3 <= op2;
-      op4.write <= op3.valid && !op3.rotate && op3.fresh;
+    end
+  end
+
+  always_ff @(posedge scale_clk) begin
+    if (!rst_n) begin
+      op4 <= '0;
+    end else begin
       op4.carrier <= op3.carrier;
       op4.term <= op3.term;
       op4.tap <= op3.tap;
@@ -468,7 +557,7 @@ module dpd_lms
   // Stage 4: rotated residual, rounded by 15 and saturated
   for (genvar k = 0; k < 2; k++) begin : g_rotated
     always_ff @(posedge clk) begin
-      if (op3.valid && op3.rotate && op3.carrier == k) begin
+      if (op_valid[3] && op3.rotate && op3.carrier == k) begin
         error_rotated[k] <= {sat16(20'(result_im >>> 15) + 20'(result_im[14])),
                              sat16(20'(result_re >>> 15) + 20'(result_re[14]))};
       end
@@ -476,14 +565,23 @@ module dpd_lms
   end
 
   // Stage 4: update scaled by mu, one extra low bit keeps the round bit
-  always_ff @(posedge clk) begin
+  always_ff @(posedge scale_clk) begin
     scaled_re <= signed'({result_re, 1'b0}) >>> op3.shift;
     scaled_im <= signed'({result_im, 1'b0}) >>> op3.shift;
   end
 
+  // Clock the update and the write port's address and mask ahead of every bank write. The swap
+  // stream writes through the accumulate too, so the gate opens ahead of its writes to clear the update.
+  dpd_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      ((state == INIT) | (state == HOST) | swap_read_pipe[1] | write_valid),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
+
   // Stage 5: rounded update, zero when no update reaches the bank
-  always_ff @(posedge clk) begin
-    if (op4.write) begin
+  always_ff @(posedge write_clk) begin
+    if (write_valid) begin
       update_re <= 33'(scaled_re[PRODUCT_WIDTH+1:1] + (PRODUCT_WIDTH+1)'(scaled_re[0]));
       update_im <= 33'(scaled_im[PRODUCT_WIDTH+1:1] + (PRODUCT_WIDTH+1)'(scaled_im[0]));
     end else begin
@@ -536,8 +634,8 @@ module dpd_lms
           write_direct <= 1'b1;
         end
         default: begin
-          bank_read <= swap_reading || (op2.valid && !op2.rotate);
-          bank_write <= swap_read_pipe[1] || op4.write;
+          bank_read <= swap_reading || (op_valid[2] && !op2.rotate);
+          bank_write <= swap_read_pipe[1] || write_valid;
         end
       endcase
     end
@@ -546,19 +644,30 @@ module dpd_lms
   always_ff @(posedge clk) begin
     case (state)
       INIT: begin
-        bank_write_addr <= init_address;
-        bank_write_mask <= '1;
         direct_data <= '0;
       end
       HOST: begin
         bank_read_addr <= {host_page ? active_page : ~active_page, host_offset[6:1]};
-        bank_write_addr <= {~active_page, host_offset[6:1]};
-        bank_write_mask <= host_offset[0] ? {{32{1'b1}}, 32'b0} : {32'b0, {32{1'b1}}};
         direct_data <= {host_wdata, host_wdata};
       end
       default: begin
         bank_read_addr <= swap_reading ? {active_page, swap_addr}
                                        : {~active_page, op2.carrier, op2.term, op2.tap};
+      end
+    endcase
+  end
+
+  always_ff @(posedge write_clk) begin
+    case (state)
+      INIT: begin
+        bank_write_addr <= init_address;
+        bank_write_mask <= '1;
+      end
+      HOST: begin
+        bank_write_addr <= {~active_page, host_offset[6:1]};
+        bank_write_mask <= host_offset[0] ? {{32{1'b1}}, 32'b0} : {32'b0, {32{1'b1}}};
+      end
+      default: begin
         bank_write_addr <= swap_read_pipe[1] ? {~active_page, swap_addr_pipe[1]}
                                              : {~active_page, op4.carrier, op4.term, op4.tap};
         bank_write_mask <= '1;
@@ -695,7 +804,15 @@ module dpd_lms
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the stream's addresses during a swap only
+  dpd_clock_gate u_swap_address_gate (
+    .clk         (clk),
+    .enable      (state == SWAP),
+    .test_enable (test_enable),
+    .gated_clk   (swap_address_clk)
+  );
+
+  always_ff @(posedge swap_address_clk) begin
     swap_addr_pipe[0] <= swap_addr;
     swap_addr_pipe[1] <= swap_addr_pipe[0];
     swap_addr_pipe[2] <= swap_addr_pipe[1];

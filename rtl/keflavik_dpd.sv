@@ -706,6 +706,7 @@ module keflavik_dpd
   dpd_lms u_lms0 (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
+    .test_enable  (scan_en),
     .pair_valid   (pair_valid[0]),
     .pair_lo      (pair_lo[0]),
     .pair_hi      (pair_hi[0]),
@@ -744,6 +745,7 @@ module keflavik_dpd
   dpd_lms u_lms1 (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
+    .test_enable  (scan_en),
     .pair_valid   (pair_valid[1]),
     .pair_lo      (pair_lo[1]),
     .pair_hi      (pair_hi[1]),
