@@ -28,6 +28,7 @@ include tools/tools.mk
 include mk/flow.mk
 include mk/model.mk
 include mk/sim.mk
+include mk/units.mk
 include mk/checks.mk
 include mk/views.mk
 include mk/docs.mk
