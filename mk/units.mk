@@ -21,7 +21,14 @@ units_run = $(call simulate,$(1),keflavik_dpd_tb,$(UNITS_SEED)) +period_ns=$(UNI
 UNITS_BAD_CASES ?= accumulate_late:u_inject[0-3] write_port_swap:u_lms[01]
 UNITS_BAD_TESTS ?= workload
 
-.PHONY: units-release check-units check-units-bad
+# The new gates, whose enable counts the saving report reads
+UNITS_NEW_GATES ?= u_basis*.u_square_gate u_basis*.u_scale_gate u_basis*.u_scaled_*_gate u_xmix.u_square_gate \
+	u_xmix.u_product_operand_gate u_xmix.u_product_gate u_xmix.u_rotation_operand_gate u_xmix.u_rotation_gate \
+	u_inject*.u_select_gate u_inject*.u_product_gate u_inject*.u_phase_gate u_inject*.u_accumulate_gate \
+	u_lms*.u_issue_gate u_lms*.u_partial_gate u_lms*.u_product_gate u_lms*.u_result_gate u_lms*.u_scale_gate \
+	u_lms*.u_write_gate u_lms*.u_swap_address_gate
+
+.PHONY: units-release check-units check-units-bad units-saving
 
 # Copy release 1.2's units and the modules below them from the history, renamed
 units-release:
@@ -50,3 +57,9 @@ check-units-bad: units-release
 	    $(call units_run,$$folder/files.f) || exit 1; \
 	done
 	@echo "units: every bad copy failed as expected"
+
+# Clock power that the new gates save before and after the carriers start, from the workload run of
+# check-units and the registers behind each gate in the synthesized netlist
+units-saving: $(SYNTH_NETLIST)
+	@$(PYTHON) scripts/gate_saving.py --log $(UNITS_DIR)/runs/workload.log --netlist $(SYNTH_NETLIST) \
+	  $(UNITS_NEW_GATES)
