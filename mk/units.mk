@@ -26,7 +26,7 @@ UNITS_NEW_GATES ?= u_basis*.u_square_gate u_basis*.u_scale_gate u_basis*.u_scale
 	u_xmix.u_product_operand_gate u_xmix.u_product_gate u_xmix.u_rotation_operand_gate u_xmix.u_rotation_gate \
 	u_inject*.u_select_gate u_inject*.u_product_gate u_inject*.u_phase_gate u_inject*.u_accumulate_gate \
 	u_lms*.u_issue_gate u_lms*.u_partial_gate u_lms*.u_product_gate u_lms*.u_result_gate u_lms*.u_scale_gate \
-	u_lms*.u_write_gate u_lms*.u_swap_address_gate
+	u_lms*.u_write_gate u_lms*.u_swap_gate
 
 .PHONY: units-release check-units check-units-bad units-saving
 

@@ -268,14 +268,14 @@ module dpd_lms
   logic [5:0]                    swap_addr_pipe [3];
   logic [5:0]                    swap_addr;
 
-  // Gated clocks of the product pipeline, the bank's write port and the swap addresses
+  // Gated clocks of the product pipeline, the bank's write port and the swap stream
   logic issue_clk;
   logic partial_clk;
   logic product_clk;
   logic result_clk;
   logic scale_clk;
   logic write_clk;
-  logic swap_address_clk;
+  logic swap_clk;
 
   // Pair intake
   assign discard = !bank_ready || !enable || pair_frozen;
@@ -796,7 +796,16 @@ module dpd_lms
 
   assign swap_reading = state == SWAP && swap_step < STREAM_STEPS;
 
-  always_ff @(posedge clk) begin
+  // Clock the stream's pipe and addresses during a swap only. The stream's last reads come four
+  // steps before the swap ends, so the pipe leaves each swap empty and holds that outside it.
+  dpd_clock_gate u_swap_gate (
+    .clk         (clk),
+    .enable      ((state == SWAP) | !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (swap_clk)
+  );
+
+  always_ff @(posedge swap_clk) begin
     if (!rst_n) begin
       swap_read_pipe <= '0;
     end else begin
@@ -804,15 +813,7 @@ module dpd_lms
     end
   end
 
-  // Clock the stream's addresses during a swap only
-  dpd_clock_gate u_swap_address_gate (
-    .clk         (clk),
-    .enable      (state == SWAP),
-    .test_enable (test_enable),
-    .gated_clk   (swap_address_clk)
-  );
-
-  always_ff @(posedge swap_address_clk) begin
+  always_ff @(posedge swap_clk) begin
     swap_addr_pipe[0] <= swap_addr;
     swap_addr_pipe[1] <= swap_addr_pipe[0];
     swap_addr_pipe[2] <= swap_addr_pipe[1];
