@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Bench runs with each changed unit compared with release 1.2's, and their verdict."""
+"""Unit comparison runs and their verdict"""
 
 import argparse
 import re

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Clock power that the new clock gates save, from their enable counts in a bench log and a netlist."""
+"""Clock power saved by the new clock gates"""
 
 import argparse
 import fnmatch

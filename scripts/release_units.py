@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Renamed copies of a release's unit modules, for simulation beside the current RTL."""
+"""Renamed copies of a release's units"""
 
 import argparse
 import re
