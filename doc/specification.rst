@@ -1281,6 +1281,158 @@ Because the lane budgets count from the clock pin, a lane tree with more than
 about 190 ps of insertion delay needs hold buffers on the lane inputs. The
 short trees of the receiver regions keep that number small.
 
+Pipeline clock gates
+--------------------
+
+The datapath stages of the basis builders, the mixer, the injectors and the
+LMS engines are clocked only in the cycles whose values the next stage takes.
+Each stage sits behind a gate of its own, and the registers of one unit that
+load in the same cycles share a gate. In the slot units the enable is the
+window of steps in which the stage carries the slot, where step 0 is the slot
+start, and stage s of the mixer carries carrier j at step s + j. In the LMS
+engine it is the valid bit of the operation that the stage takes. Outside its
+window a stage keeps its value, and no later stage, output or bank access
+reads it there. The LMS engine's operation fields keep their synchronous
+reset, so its gates also open while the reset is held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 20 16
+
+   * - Gate
+     - Registers of each unit
+     - Enable
+     - Open at full rate
+   * - ``u_basisK.u_square_gate``
+     - power squarer, 33
+     - steps 0, 1 and 3
+     - 69.4%
+   * - ``u_basisK.u_scale_gate``
+     - scaling multiplier, 52
+     - steps 3 to 6
+     - 92.5%
+   * - ``u_basisK.u_scaled_1_gate``, ``2``, ``3``
+     - ``scaled_1``, ``scaled_2``, ``scaled_3``, 16 each
+     - steps 4 to 6, 5 to 6, 6
+     - 69.4%, 46.3%, 23.1%
+   * - ``u_xmix.u_square_gate``
+     - squares of x_a, x_c and the gain, 276
+     - steps 0 to 3
+     - 92.5%
+   * - ``u_xmix.u_product_operand_gate``
+     - rounded squares, conj(x_c) pre-adds, gain and the NCO index, 226
+     - steps 1 to 4
+     - 92.5%
+   * - ``u_xmix.u_product_gate``
+     - products, gain and the NCO table values, 368
+     - steps 2 to 5
+     - 92.5%
+   * - ``u_xmix.u_rotation_operand_gate``
+     - rounded products, NCO pre-adds and gain, 206
+     - steps 3 to 6
+     - 92.5%
+   * - ``u_xmix.u_rotation_gate``
+     - rotations and gain, 304
+     - steps 4 to 7
+     - 92.5%
+   * - ``u_injectK.u_select_gate``
+     - selected terms and coefficients, 198
+     - steps 6 to 9
+     - 92.5%
+   * - ``u_injectK.u_product_gate``
+     - products, 296
+     - steps 7 to 10
+     - 92.5%
+   * - ``u_injectK.u_phase_gate``
+     - sums over the multipliers, 68
+     - steps 8 to 11
+     - 92.5%
+   * - ``u_injectK.u_accumulate_gate``
+     - accumulator, 72
+     - steps 9 to 11
+     - 69.4%
+   * - ``u_lmsK.u_issue_gate``
+     - stage 0 and its operation, 137
+     - an operation issued, or reset
+     - 68.7%
+   * - ``u_lmsK.u_partial_gate``
+     - stage 1 and its operation, 209
+     - stage 0 valid, or reset
+     - 68.7%
+   * - ``u_lmsK.u_product_gate``
+     - stage 2 and its operation, 113
+     - stage 1 valid, or reset
+     - 68.7%
+   * - ``u_lmsK.u_result_gate``
+     - stage 3 and its operation, 81
+     - stage 2 valid, or reset
+     - 68.7%
+   * - ``u_lmsK.u_scale_gate``
+     - scaled update and its bank address, 74
+     - an update to be written, or reset
+     - 45.7%
+   * - ``u_lmsK.u_write_gate``
+     - rounded update, bank write address and mask, 137
+     - bank initialization, a host access, or a bank write next
+     - 53.3%
+   * - ``u_lmsK.u_swap_gate``
+     - swap stream's read pipe and addresses, 21
+     - a swap, or reset
+     - 9.5%
+
+The register counts are those of synthesis. A slot starts every 4.32 cycles
+at the full carrier rate, so a window of four steps is open 92.5% of the
+cycles, and an LMS engine issues six operations per pair of 8.65 cycles. A
+gate is kept where it pays at that rate. A register's clock pin draws about
+0.8 uW at SS when it is clocked on every cycle, and a gate with its share of
+the tree about 2 uW, so a gate pays where its registers times the share of
+cycles in which it stays closed exceeds 2.5. The scaling multiplier comes
+closest, with 52 registers closed 7.5% of the time, which saves 3.1 uW against
+the gate's 2 uW.
+
+The LMS write port takes the update and the bank address and mask ahead of
+every bank write. The swap stream writes through the accumulate too, so the
+gate opens ahead of each of its writes and the update is cleared for them, as
+it was when it was loaded on every cycle. The swap stream's read pipe is read
+on every cycle, but its last read comes four steps before the swap ends, so it
+leaves each swap empty and stays so while its gate is closed.
+
+These registers stay on the ungated clock:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 12 53
+
+   * - Registers
+     - Count
+     - Reason
+   * - slot steps of the basis builders, mixer and injectors, the LMS engine's
+       age and valid bits
+     - 7, 8, 13, 17
+     - They carry the timing from which the gates open, so they load on every
+       cycle.
+   * - injector switch flags
+     - 6
+     - They follow the slot start and the coefficient stream on every cycle.
+   * - mixer source selects
+     - 16
+     - They load in the cycle before the slot start, which the mixer does not
+       see, and at 16 registers they would save about 1 uW at full rate, less
+       than a gate.
+   * - LMS engine's single control bits (bank port enables, acknowledge,
+       requests and status pulses)
+     - 12
+     - Each follows its own event, and no group of them that shares an enable
+       reaches the 2.5 that a gate needs.
+
+You can count each gate's openings in the workload run with ``make
+check-units`` and read the saving with ``make units-saving``. With 5,992
+registers behind the 55 gates, the gates save about 4.7 mW before the carriers
+start, 0.8 mW at the full carrier rate and 2.2 mW over the workload run,
+counting the registers' clock pins alone. Every output of each changed unit
+equals that of release 1.2 on every cycle of the bench's runs
+(Keflavik-DPD testbench, section Comparison with release 1.2).
+
 Clock plan
 ==========
 
