@@ -88,7 +88,7 @@ module dpd_basis (
     end
   end
 
-  // Clock the squarer in the steps whose squares are added; the square of step 2 is never read
+  // Clock the squarer in steps 0, 1 and 3, since the square taken in step 2 is never read
   logic square_clk;
 
   dpd_clock_gate u_square_gate (

@@ -94,8 +94,8 @@ module dpd_xmix (
     .gated_clk   (rotation_clk)
   );
 
-  // NCO table values of the pair reach the rotation operands at step 3 + j; the index loads in the
-  // steps of the product operands and the values in those of the product
+  // NCO table values of the pair reach the rotation operands at step 3 + j. The index loads in the
+  // steps of the product operands and the values in those of the product.
   logic [14:0] nco_near [2];
   logic [14:0] nco_far [2];
   logic [1:0]  nco_quadrant [2];
