@@ -67,7 +67,7 @@ early: $(FLOW_DIR)/detail_place.def
 OWN_CHECKS := flow-check check-gray check-gray-bad check-tree check-tree-bad check-tree-gated-bad check-scan check-scan-bad \
 	check-xstate check-xstate-bad check-collision check-collision-bad check-collision-arm-bad \
 	equiv-final equiv-final-bad views-sdc-check views-sdc-check-bad sdc-gray sdc-gray-bad test-model \
-	power-table power-table-bad
+	power-table power-table-bad check-units check-units-bad
 
 signoff: flow-final
 	@SIGNOFF=$(SIGNOFF) SIGNOFF_JOBS=$(SIGNOFF_JOBS) scripts/signoff_all.sh "$(SIGNOFF_FLAGS)" $(BUILD)/signoff \
