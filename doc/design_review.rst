@@ -635,3 +635,57 @@ model.host_wait``, whose self-tests run in ``make test-model``.
        that first access, which the driver time-out of twice the bound
        covers.
      - the documents
+
+Power recovery review
+=====================
+
+Release 1.3 cuts the power of the block's own logic with inferred clock gates,
+gated pipeline stages, a rebuilt clock tree and a recovery stage after routing.
+The plan of that work was read before it began, and the reading found the
+cases Q1 to Q3. Each row gives the failing case, the fix and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 33 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - Q1
+     - serious
+     - Gating u_delay0's ``macro_addr``, ``macro_wdata`` and ``rdata`` leaves
+       only ``macro_ce`` and ``macro_we`` ungated. The clock tree stage hung
+       each macro on the leaf net that carries most of the registers at its
+       pins and climbed only through buffers' A pins, so the macro would end
+       up behind a new gate, or the stage would stop with "no buffer above
+       it". Clocked only after a request, the macro loses the second word of
+       every delay-line write pair, never performs a lone LMS read, and loses
+       the 128 zeroing writes after a core reset.
+     - Every macro clock pin stays on the ungated core tree. The clock tree
+       stage climbs past a clock gate through its clock pin and hangs the
+       macro on a net above the topmost gate.
+     - The clock tree report fails on a macro clock pin with a clock gate
+       above it (``check-tree``), and ``check-tree-gated-bad`` shows it
+       failing on a layout with u_capture0's clock moved behind a gate.
+       Sign-off's gate-level run of the bench on the routed netlist.
+   * - Q2
+     - serious
+     - Slots run in 64% of the workload run, and for about 8 us none runs
+       while coefficients load. Gating the pipeline stages saves about 2 mW
+       there but about 0.4 mW in full traffic, where a stage's gate passes
+       93% of edges and a small group costs more than it saves. The 15% goal
+       could then be met by the configuration phase alone.
+     - Logic power is measured over the 14 us of full traffic too, before
+       and after, and published beside the goal's figure. A pipeline gate is
+       kept only where it saves power in full traffic. The record and the
+       README say whether the goal is met in full traffic as well.
+     - Release 1.3's power record (``runs/27-release-1.3.rst``), with both
+       figures.
+   * - Q3
+     - minor
+     - The plan's class table added up to 37.06 mW against 36.09 mW, because
+       it counted leakage twice and left out the clock gates.
+     - The figures are the power table's four classes.
+     - None needed.
