@@ -1,7 +1,7 @@
 # Engineering change on the routed design
 source [file dirname [info script]]/settings.tcl
 
-flow_open route eco {slow fast} 1
+flow_open recover eco {slow fast} 1
 
 # Apply the change scripts, if any are named
 # A change script edits cells and connections only. The routes of the nets that it touches

@@ -19,6 +19,7 @@ namespace eval layout {
     variable place
     variable cts
     variable route
+    variable recover
 
     # Run
     set flow(results) [flow_env FLOW_RESULTS build/flow]
@@ -162,6 +163,27 @@ namespace eval layout {
     set route(adjustments) {M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
     set route(hold_margin) 5
     set route(fillers) {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}
+
+    # Power recovery
+    # Flavours from the fastest to the slowest
+    set recover(flavours) {SL L R}
+    set recover(modes) {func constraints/func.sdc shift constraints/shift.sdc}
+    set recover(synchronizers) {*sync_stage* *release_stage*}
+    set recover(gray_groups) {^gray_rx\d_}
+
+    # The flow's extraction timed release 1.2's worst setup path 7.3 ps slower than sign-off and
+    # its worst hold path 0.4 ps faster, so the margins hold at sign-off. Each change aims 3 ps
+    # and 1 ps past them, for the wires of the downsized cells that are routed again.
+    set recover(setup_margin) 5
+    set recover(hold_margin) 3
+    set recover(setup_target) 8
+    set recover(hold_target) 4
+    set recover(steps) {200 100 50 25 15}
+    set recover(rounds) 20
+
+    # The nets of a downsized cell are routed again, so only cells with this much hold slack are
+    # downsized.
+    set recover(size_hold_floor) 10
 }
 
 # Session procedures

@@ -24,7 +24,7 @@ export FLOW_ECO_SCRIPTS
 # Stages in order, each with its script, the stage or file it starts from and the arrays
 # of settings that it reads beside the common one
 FLOW_STAGES := floorplan pins macros pdn scan_swap global_place scan_stitch detail_place \
-	cts global_route route eco final
+	cts global_route route recover eco final
 
 flow_floorplan := floorplan.tcl $(SYNTH_NETLIST) floorplan scan
 flow_pins := pins.tcl $(FLOW_DIR)/floorplan.odb pins macros
@@ -37,8 +37,10 @@ flow_detail_place := place.tcl $(FLOW_DIR)/scan_stitch.odb place route
 flow_cts := cts.tcl $(FLOW_DIR)/detail_place.odb cts
 flow_global_route := route.tcl $(FLOW_DIR)/cts.odb route
 flow_route := route.tcl $(FLOW_DIR)/global_route.odb route
-flow_eco := eco.tcl $(FLOW_DIR)/route.odb route
+flow_recover := recover.tcl $(FLOW_DIR)/route.odb recover route
+flow_eco := eco.tcl $(FLOW_DIR)/recover.odb route
 flow_final := final.tcl $(FLOW_DIR)/eco.odb route
+flow_inputs_recover := constraints/shift.sdc
 flow_inputs_eco := $(FLOW_ECO_SCRIPTS)
 flow_inputs_pins := $(FOOTPRINT)
 
@@ -119,13 +121,14 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def
 	@grep -q 'All LEF cells have matching' $(FLOW_DIR)/logs/gds.log \
 	  || grep 'LEF Cell' $(FLOW_DIR)/logs/gds.log
 
-.PHONY: flow-place flow-check flow-cts flow-route flow-final flow-clean floorplan-check-bad FORCE
+.PHONY: flow-place flow-check flow-cts flow-route flow-recover flow-final flow-clean floorplan-check-bad FORCE
 FORCE:
 
 flow-place: $(FLOW_DIR)/detail_place.odb $(FLOW_DIR)/detail_place.png $(FLOW_DIR)/detail_place.check.log
 flow-check: $(FLOW_DIR)/detail_place.check.log floorplan-check-bad
 flow-cts: $(FLOW_DIR)/cts.odb
 flow-route: $(FLOW_DIR)/route.odb
+flow-recover: $(FLOW_DIR)/recover.odb
 flow-final: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.check.log
 
 flow-clean:
