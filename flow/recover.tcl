@@ -62,8 +62,19 @@ dict for {mode pair} $before {
     puts [format "FLOW-RECOVER before %s setup %.1f ps, hold %.1f ps" $mode {*}$pair]
 }
 
-# Keep the clock trees, clock gates, synchronizers and Gray pointer cells
+# Name the cells as the timer does
+# The database escapes the brackets of generated names, such as g_fifo\[0\], and the timer does
+# not, so the cells are known by the timer's names throughout.
 set block [ord::get_db_block]
+set recover_insts [dict create]
+set timer_names [dict create]
+foreach cell [get_cells *] {
+    set inst [sta::sta_to_db_inst $cell]
+    dict set recover_insts [get_full_name $cell] $inst
+    dict set timer_names [$inst getName] [get_full_name $cell]
+}
+
+# Keep the clock trees, clock gates, synchronizers and Gray pointer cells
 set kept [dict create]
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
@@ -71,7 +82,7 @@ foreach net [$block getNets] {
     }
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
-            dict set kept [[$iterm getInst] getName] "clock tree"
+            dict set kept [dict get $timer_names [[$iterm getInst] getName]] "clock tree"
         }
     }
 }
@@ -83,18 +94,18 @@ foreach cell [get_cells *] {
 foreach group [$block getGroups] {
     if {[regexp $layout::recover(gray_groups) [$group getName]]} {
         foreach inst [$group getInsts] {
-            dict set kept [$inst getName] "Gray pointer"
+            dict set kept [dict get $timer_names [$inst getName]] "Gray pointer"
         }
     }
 }
-foreach inst [$block getInsts] {
+dict for {name inst} $recover_insts {
     foreach pattern $layout::recover(synchronizers) {
-        if {[string match $pattern [$inst getName]]} {
-            dict set kept [$inst getName] synchronizer
+        if {[string match $pattern $name]} {
+            dict set kept $name synchronizer
         }
     }
     if {[$inst isDoNotTouch]} {
-        dict set kept [$inst getName] "dont touch"
+        dict set kept $name "dont touch"
     }
 }
 set kept_by_reason [dict create]
@@ -271,8 +282,7 @@ proc recover_limit_blame {batch} {
 # changes on failing paths until none fails. A cell is tried once in a pass, and a cell whose
 # earlier change was taken back is not tried again.
 proc recover_pass {title moves scenes limits_before {hold_floor -1e30}} {
-    global recover_original recover_frozen
-    set block [ord::get_db_block]
+    global recover_original recover_frozen recover_insts
     set tried [dict create]
     foreach step $layout::recover(steps) {
         set waiting [dict create]
@@ -288,7 +298,7 @@ proc recover_pass {title moves scenes limits_before {hold_floor -1e30}} {
         dict for {name slacks} [recover_slacks $waiting] {
             lassign $slacks setup hold
             if {$setup >= $step && $hold >= $hold_floor} {
-                set old [[[$block findInst $name] getMaster] getName]
+                set old [[[dict get $recover_insts $name] getMaster] getName]
                 if {[replace_cell $name [dict get $moves $name]]} {
                     dict set batch $name $old
                     dict set tried $name 1
@@ -344,8 +354,7 @@ set flavours $layout::recover(flavours)
 foreach from [lrange $flavours 0 end-1] {
     foreach to [lreverse [lrange $flavours [expr {[lsearch $flavours $from] + 1}] end]] {
         set moves [dict create]
-        foreach inst [$block getInsts] {
-            set name [$inst getName]
+        dict for {name inst} $recover_insts {
             set master [[$inst getMaster] getName]
             if {[dict exists $kept $name] || ![regexp $name_pattern $master -> family size tail flavour]} {
                 continue
@@ -362,8 +371,7 @@ foreach from [lrange $flavours 0 end-1] {
 # Give cells the next smaller drive of their family and flavour
 set moves [dict create]
 set sized_from [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
+dict for {name inst} $recover_insts {
     set master [[$inst getMaster] getName]
     if {[dict exists $kept $name] || ![dict exists $allowed $master]} {
         continue
@@ -398,7 +406,7 @@ puts "FLOW-RECOVER unrouted [recover_limit_violations] limit violations"
 # The session routes again only the nets whose pins change in it, so it must see exactly these.
 set downsized [dict create]
 dict for {name master} $sized_from {
-    set now [[[$block findInst $name] getMaster] getName]
+    set now [[[dict get $recover_insts $name] getMaster] getName]
     if {$now ne $master} {
         dict set downsized $name $now
         replace_cell $name $master
@@ -443,7 +451,7 @@ set moved [dict create]
 set file [open $layout::flow(reports)/$stage.changes.tsv w]
 puts $file [join {instance from to} \t]
 dict for {name original} $recover_original {
-    set now [[[$block findInst $name] getMaster] getName]
+    set now [[[dict get $recover_insts $name] getMaster] getName]
     if {$now eq $original} {
         continue
     }
