@@ -168,12 +168,14 @@ namespace eval layout {
     # Flavours from the fastest to the slowest
     set recover(flavours) {SL L R}
     set recover(modes) {func constraints/func.sdc shift constraints/shift.sdc}
+
+    # Cells kept by name and by placement group
     set recover(synchronizers) {*sync_stage* *release_stage*}
     set recover(gray_groups) {^gray_rx\d_}
 
-    # The flow's extraction timed release 1.2's worst setup path 7.3 ps slower than sign-off and
-    # its worst hold path 0.4 ps faster, so the margins hold at sign-off. Each change aims 3 ps
-    # and 1 ps past them, for the wires of the downsized cells that are routed again.
+    # On release 1.2's layout the flow's extraction gave 7.3 ps less setup slack than sign-off and
+    # 0.4 ps more hold slack, so these margins keep sign-off's slack positive. Each change aims
+    # 3 ps and 1 ps past them, for the wires of the downsized cells that are routed again.
     set recover(setup_margin) 5
     set recover(hold_margin) 3
     set recover(setup_target) 8
