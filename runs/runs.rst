@@ -34,6 +34,7 @@ Run  Commit               Stage reached     WNS (ps)  TNS (ps)  Hold (ps) Overfl
 24   8e961f9              record            +22.8     0         +7.3      0          n/a   108,020       16,928 (cells)
 25   044d09b              release sign-off  +22.8     0         +7.3      0          0     108,020       16,928 (cells)
 26   a79f6f4              release sign-off  +22.8     0         +7.3      0          0     108,020       16,928 (cells)
+27   2e014e8              power recovery    +11.2     0         +6.1      n/a        n/a   108,020       16,867 (cells)
 ==== ==================== ================= ========= ========= ========= ========== ===== ============= ===============
 
 Runs 3, 5, 6 and 7 give sign-off's figures; run 3 was partial
@@ -84,6 +85,11 @@ release runs from clean checkouts, with run 24's layout byte for byte and
 SIGNOFF PASS. Run 25 ran where no locked testbench lay beside the checkout,
 so its lock check compared nothing, and run 26, the release run of version
 1.2, repeats it with the lock compared (``release-1.2.rst``).
+
+Run 27 built the power recovery stage on release 1.2's routed layout and ran
+sign-off's slack, power, placement and routing checks on the result. Its row
+gives sign-off's figures, and its record gives the power before and after.
+The block's logic drew 34.78 mW at SS, 1.31 mW less than in release 1.2.
 
 RTL freeze
 ----------
