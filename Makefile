@@ -63,10 +63,10 @@ early: $(FLOW_DIR)/detail_place.def
 
 # Whole sign-off from a clean build, then the project's own checks; every check runs even after a
 # failure
-OWN_CHECKS := flow-check flow-recover-bad check-gray check-gray-bad check-tree check-tree-bad check-scan \
-	check-scan-bad check-xstate check-xstate-bad check-collision check-collision-bad check-collision-arm-bad \
-	equiv-final equiv-final-bad views-sdc-check views-sdc-check-bad sdc-gray sdc-gray-bad test-model \
-	power-table power-table-bad
+OWN_CHECKS := flow-check flow-recover-bad flow-recover-limits-bad check-gray check-gray-bad check-tree \
+	check-tree-bad check-scan check-scan-bad check-xstate check-xstate-bad check-collision \
+	check-collision-bad check-collision-arm-bad equiv-final equiv-final-bad views-sdc-check \
+	views-sdc-check-bad sdc-gray sdc-gray-bad test-model power-table power-table-bad
 
 signoff: flow-final
 	@SIGNOFF=$(SIGNOFF) SIGNOFF_JOBS=$(SIGNOFF_JOBS) scripts/signoff_all.sh "$(SIGNOFF_FLAGS)" $(BUILD)/signoff \

@@ -505,13 +505,20 @@ puts $file ""
 puts $file "limit violations before $limits_before, after $limits_after"
 close $file
 
-# Stop on a slack under its margin or a new limit violation
+# Stop on a slack under its margin or a new limit violation, naming each
+set failures {}
 if {[llength $missed] > 0} {
-    flow_fail "slack under the margins of $layout::recover(setup_margin) ps setup and\
+    lappend failures "slack under the margins of $layout::recover(setup_margin) ps setup and\
         $layout::recover(hold_margin) ps hold: [join $missed {, }]"
 }
 if {$limits_after > $limits_before} {
-    flow_fail "slew, capacitance or fanout violations rose from $limits_before to $limits_after"
+    lappend failures "slew, capacitance or fanout violations rose from $limits_before to $limits_after"
+}
+foreach failure [lrange $failures 0 end-1] {
+    puts "FLOW-ERROR $failure"
+}
+if {[llength $failures] > 0} {
+    flow_fail [lindex $failures end]
 }
 
 flow_save $stage

@@ -110,31 +110,47 @@ floorplan-check-bad: scripts/check_floorplan.py tests/cases/floorplan_bad.def te
 	  done < tests/cases/floorplan_bad.expected
 	@echo "flow: the bad layout failed as expected"
 
-# The recovery must stop on the routed layout when its margins are out of reach: a copy of the
-# stage with margins of 1000 ps and no step runs in a folder of its own and must fail on both.
-FLOW_RECOVER_BAD := $(FLOW_DIR)/recover-bad
-flow-recover-bad: $(FLOW_DIR)/route.odb flow/recover.tcl $(FLOW_SETTINGS) | $(FLOW_DIR)/logs
-	@echo "flow: checking that the recovery stops on margins of 1000 ps, log in $(FLOW_RECOVER_BAD)/recover.log"
-	@rm -rf $(FLOW_RECOVER_BAD) && mkdir -p $(FLOW_RECOVER_BAD)/flow
-	@ln -s $(abspath $(FLOW_DIR)/route.odb) $(FLOW_RECOVER_BAD)/route.odb
-	@cp flow/recover.tcl $(FLOW_RECOVER_BAD)/flow/
-	@sed -e 's/set recover(setup_margin) .*/set recover(setup_margin) 1000/' \
-	  -e 's/set recover(hold_margin) .*/set recover(hold_margin) 1000/' \
-	  -e 's/set recover(steps) .*/set recover(steps) {}/' $(FLOW_SETTINGS) > $(FLOW_RECOVER_BAD)/flow/settings.tcl
-	@test $$(grep -c 'recover(\(setup_margin\|hold_margin\)) 1000$$\|recover(steps) {}$$' \
-	  $(FLOW_RECOVER_BAD)/flow/settings.tcl) -eq 3 || { echo "flow: the margins were not replaced"; exit 1; }
-	@if FLOW_RESULTS=$(FLOW_RECOVER_BAD) FLOW_STAGE=recover $(PNR) $(FLOW_RECOVER_BAD)/flow/recover.tcl \
-	    > $(FLOW_RECOVER_BAD)/recover.log 2>&1; then \
-	  echo "flow: the recovery passed with margins of 1000 ps"; exit 1; \
+# $(call recover_bad,FOLDER,CHANGES,SED) runs a copy of the recovery stage on the routed layout
+# in FOLDER, with CHANGES lines of the settings changed by SED, and requires it to fail and to
+# save no database; the caller then looks for the failures it expects in FOLDER/recover.log.
+define recover_bad
+	@rm -rf $(1) && mkdir -p $(1)/flow
+	@ln -s $(abspath $(FLOW_DIR)/route.odb) $(1)/route.odb
+	@cp flow/recover.tcl $(1)/flow/
+	@sed $(3) $(FLOW_SETTINGS) > $(1)/flow/settings.tcl
+	@test $$(diff $(FLOW_SETTINGS) $(1)/flow/settings.tcl | grep -c '^>') -eq $(2) \
+	  || { echo "flow: $(2) settings were to change in $(1)/flow/settings.tcl"; exit 1; }
+	@if FLOW_RESULTS=$(1) FLOW_STAGE=recover $(PNR) $(1)/flow/recover.tcl > $(1)/recover.log 2>&1; then \
+	  echo "flow: the recovery passed, see $(1)/recover.log"; exit 1; \
 	fi
-	@grep '^FLOW-RECOVER after\|^FLOW-ERROR' $(FLOW_RECOVER_BAD)/recover.log
+	@grep '^FLOW-RECOVER after\|^FLOW-ERROR' $(1)/recover.log
+	@test ! -e $(1)/recover.odb || { echo "flow: the failed recovery saved its database"; exit 1; }
+endef
+
+# The recovery must stop when its margins are out of reach: with margins of 1000 ps and no step,
+# it must fail on the setup and hold slack of every mode.
+flow-recover-bad: $(FLOW_DIR)/route.odb flow/recover.tcl $(FLOW_SETTINGS) | $(FLOW_DIR)/logs
+	@echo "flow: checking that the recovery stops on margins of 1000 ps"
+	$(call recover_bad,$(FLOW_DIR)/recover-bad,3,-e 's/set recover(setup_margin) .*/set recover(setup_margin) 1000/' \
+	  -e 's/set recover(hold_margin) .*/set recover(hold_margin) 1000/' -e 's/set recover(steps) .*/set recover(steps) {}/')
 	@for mode in flow func shift; do \
 	  for check in setup hold; do \
-	    grep -q "^FLOW-ERROR slack under the margins.* $$mode $$check " $(FLOW_RECOVER_BAD)/recover.log \
+	    grep -q "^FLOW-ERROR slack under the margins.* $$mode $$check " $(FLOW_DIR)/recover-bad/recover.log \
 	      || { echo "flow: the recovery did not fail on $$mode $$check"; exit 1; }; \
 	  done; \
 	done
-	@test ! -e $(FLOW_RECOVER_BAD)/recover.odb || { echo "flow: the failed recovery saved its database"; exit 1; }
+	@echo "flow: the recovery failed as expected"
+
+# The recovery must stop on new slew, capacitance or fanout violations: changing every cell it
+# may change, without taking any change back, breaks limits as well as setup.
+flow-recover-limits-bad: $(FLOW_DIR)/route.odb flow/recover.tcl $(FLOW_SETTINGS) | $(FLOW_DIR)/logs
+	@echo "flow: checking that the recovery stops when its changes break limits"
+	$(call recover_bad,$(FLOW_DIR)/recover-limits-bad,3,-e 's/set recover(steps) .*/set recover(steps) {-1000}/' \
+	  -e 's/set recover(rounds) .*/set recover(rounds) -1/' -e 's/set recover(size_hold_floor) .*/set recover(size_hold_floor) -1000/')
+	@for failure in 'slack under the margins.* flow setup ' 'slew, capacitance or fanout violations rose'; do \
+	  grep -q "^FLOW-ERROR $$failure" $(FLOW_DIR)/recover-limits-bad/recover.log \
+	    || { echo "flow: the recovery did not fail on '$$failure'"; exit 1; }; \
+	done
 	@echo "flow: the recovery failed as expected"
 
 # Stream the final layout, with the cells' GDS merged by KLayout
@@ -148,7 +164,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def
 	@grep -q 'All LEF cells have matching' $(FLOW_DIR)/logs/gds.log \
 	  || grep 'LEF Cell' $(FLOW_DIR)/logs/gds.log
 
-.PHONY: flow-place flow-check flow-cts flow-route flow-recover flow-recover-bad flow-final flow-clean floorplan-check-bad FORCE
+.PHONY: flow-place flow-check flow-cts flow-route flow-recover flow-recover-bad flow-recover-limits-bad flow-final flow-clean floorplan-check-bad FORCE
 FORCE:
 
 flow-place: $(FLOW_DIR)/detail_place.odb $(FLOW_DIR)/detail_place.png $(FLOW_DIR)/detail_place.check.log
