@@ -12,7 +12,8 @@ checks::
    signoff run signoff/keflavik_dpd.toml --only slack,power,placement,routing -j 4 --out build/signoff/recover
 
 The same command on the unchanged final layout of release 1.2, with ``--out
-build/signoff/baseline``, gave run 24's figures.
+build/signoff/baseline``, gave run 24's figures. The stage, run again at
+commit 5cbac5c, wrote the same final DEF and netlist byte for byte.
 
 The stage
 ---------
@@ -136,8 +137,10 @@ Checks on the layout
 --------------------
 
 The floorplan check passed, with SLVT at 3.7% of the cells. ``make
-equiv-final`` proved the routed netlist equal to the RTL in 32 s, and ``make
-flow-recover-bad`` saw the stage fail on margins of 1000 ps in 81 s. The kept
+equiv-final`` proved the routed netlist equal to the RTL in 32 s. ``make
+flow-recover-bad`` saw the stage fail on margins of 1000 ps in 81 s, and
+``make flow-recover-limits-bad`` saw it fail on setup and on 489 new slew,
+capacitance and fanout violations, with every change kept, in 128 s. The kept
 structures kept their figures. ``make check-tree`` gave release 1.2's core
 tree, and ``make check-gray`` its widest bit spread (21.6 ps at SS), with
 every pointer's delay within 0.1 ps of release 1.2's::
@@ -151,9 +154,6 @@ Not checked
 - Only four sign-off checks ran. DRC, LVS, IR drop, the rtl, gate simulation,
   electrical, clocks and the other checks, and the scan shift and four-state
   reset simulations, have not run on this layout.
-- The stage's check for new slew, capacitance and fanout violations has no
-  bad case of its own. It stopped the trial above, but ``make
-  flow-recover-bad`` fails only on the margins.
 - ``runs/signoff.csv`` still holds run 24's figures, so a release run needs
   ``make record`` first.
 - Sign-off's setup slack is 4.6 ps above the flow's, so the flow's margin
