@@ -5,6 +5,7 @@ SYNTH ?= gatesyn
 LAYOUT ?= laypnr
 SIMULATOR ?= poppy
 EQUIV ?= eqcheck
+OPENROAD ?= openroad
 THREADS ?= 4
 
 BUILD ?= build
