@@ -32,6 +32,7 @@ include mk/checks.mk
 include mk/views.mk
 include mk/docs.mk
 include mk/sdc.mk
+include mk/power.mk
 
 .PHONY: all test test-model bench mutants early place signoff record clean
 
@@ -80,4 +81,4 @@ record: flow-final
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/signoff $(BUILD)/equiv $(BUILD)/equiv-final $(BUILD)/equiv-bad \
-	  $(BUILD)/equiv-bad.v $(BUILD)/model
+	  $(BUILD)/equiv-bad.v $(BUILD)/model $(BUILD)/power
