@@ -31,7 +31,7 @@ power_report = --windows $(power_windows) --window $(POWER_WINDOWS) --netlist $(
 	--parasitics "$(if $(POWER_SPEF),the parasitics of $(POWER_SPEF),parasitics estimated from the placement)" \
 	$(if $(POWER_RUN),--run "$(POWER_RUN)")
 
-.PHONY: stage-power
+.PHONY: stage-power stage-power-bad
 
 stage-power: $(POWER_DIR)/stage_power.rst
 
@@ -91,3 +91,8 @@ $(POWER_DIR)/stage_power.rst: $(POWER_DIR)/power/session.log scripts/stage_power
 	@$(stage_power) --power $(POWER_DIR)/power $(power_report) \
 	  --output $@ --json $(POWER_DIR)/stage_power.json
 
+# The measurement must fail on a line of the power report that it cannot read, a clock pin without
+# activity, a run without the bench's pass line and a window whose mark the run never reached.
+stage-power-bad: $(POWER_DIR)/stage_power.rst
+	@scripts/stage_power_bad.sh $(POWER_DIR) $(POWER_DIR)/bad "$(stage_activity)" "$(stage_power)" \
+	  "$(POWER_WINDOWS)" $(power_report)
