@@ -41,9 +41,8 @@ stage-power: $(POWER_DIR)/stage_power.rst
 $(POWER_DIR)/netlist.v: $(abspath $(POWER_DEF)) scripts/stage_netlist.tcl
 	@mkdir -p $(POWER_DIR)
 	@echo "power: writing the netlist of $(POWER_DEF), log in $(POWER_DIR)/netlist.log"
-	@STAGE_DEF=$< STAGE_NETLIST=$@.new $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) \
-	  scripts/stage_netlist.tcl > $(POWER_DIR)/netlist.log 2>&1 && test -s $@.new \
-	  && mv $@.new $@ || { tail -n 20 $(POWER_DIR)/netlist.log; rm -f $@.new; exit 1; }
+	@STAGE_DEF=$< STAGE_NETLIST=$@.new $(LAYOUT_RUN) scripts/stage_netlist.tcl > $(POWER_DIR)/netlist.log 2>&1 \
+	  && test -s $@.new && mv $@.new $@ || { tail -n 20 $(POWER_DIR)/netlist.log; rm -f $@.new; exit 1; }
 
 # Build the bench on the netlist, once for every activity window
 $(POWER_DIR)/model/obj/power_bench: $(POWER_DIR)/netlist.v $(POWER_MODEL_SOURCES)
@@ -80,7 +79,7 @@ $(POWER_DIR)/power/session.log: $(power_windows) $(POWER_DIR)/power.key scripts/
 	if STAGE_DEF=$(abspath $(POWER_DEF)) STAGE_SPEF="$(POWER_SPEF)" STAGE_SDC=$(POWER_SDC) \
 	     STAGE_TREE_BUILT=$(POWER_TREE_BUILT) STAGE_LIBS="$(SLOW_LIBS)" STAGE_OUT=$(POWER_DIR)/power \
 	     STAGE_ACTIVITY=$(POWER_DIR)/activity STAGE_WINDOWS="$(power_window_names)" \
-	     $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) scripts/stage_power.tcl > $@.new 2>&1 \
+	     $(LAYOUT_RUN) scripts/stage_power.tcl > $@.new 2>&1 \
 	   && grep -q '^power: session done$$' $@.new; then \
 	  grep '^power: ' $@.new; mv $@.new $@; echo "power: timed in $$(( $$(date +%s) - start )) s"; \
 	else \
