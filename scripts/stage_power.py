@@ -305,8 +305,8 @@ def write_outputs(options, windows, wanted, results, fixed, clocks, rules, physi
                             right=range(1, 2 + len(wanted))) + "\n")
 
     # Name the checks that the figures passed
-    split_text = " ".join(f"The logic's switching energy in {first} and {second} adds up to that of {whole} within "
-                          f"{abs(error) * 100:.3f} %." for whole, first, second, error in splits)
+    split_text = " ".join(f"The logic's switching energy in {first} and {second} adds up to that of {whole} to a "
+                          f"share of {abs(error):.1e}." for whole, first, second, error in splits)
     clock_text = power_table.listed([f"{name} from {source}" for name, (source, _) in sorted(clocks.items())])
     sections.append(power_table.section("Checks") + "\n" + (
         f"The bench passed its workload run on the stage's netlist. Every connected pin of the netlist has an "
