@@ -681,7 +681,7 @@ cases Q1 to Q3. Each row gives the failing case, the fix and what covers it.
        and after, and published beside the goal's figure. A pipeline gate is
        kept only where it saves power in full traffic. The record and the
        README say whether the goal is met in full traffic as well.
-     - Release 1.3's power record (``runs/27-release-1.3.rst``), with both
+     - Release 1.3's power record (``runs/28-release-1.3.rst``), with both
        figures.
    * - Q3
      - minor
