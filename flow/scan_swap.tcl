@@ -52,6 +52,39 @@ foreach item [lsort -index 0 $unscanned] {
 close $file
 puts "FLOW-SCAN swapped $swapped flops, [llength $unscanned] reset synchronizer flops stay unscanned"
 
+# Connect the test enable of every clock gate to scan_en
+# Synthesis ties the test enable of the gates that it infers low, and their registers would get no
+# clock in shift mode. A gate on any other net stops the stage.
+set scan_en [$block findNet scan_en]
+set connected 0
+set gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    incr gates
+    set test_enable [$inst findITerm SE]
+    set net [$test_enable getNet]
+    if {$net ne "NULL" && [$net getName] eq "scan_en"} {
+        continue
+    }
+    set tied 0
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+                set tied 1
+            }
+        }
+    }
+    if {!$tied} {
+        flow_fail "the test enable of clock gate [$inst getName] is neither scan_en nor tied low"
+    }
+    $test_enable disconnect
+    $test_enable connect $scan_en
+    incr connected
+}
+puts "FLOW-SCAN $connected of $gates clock gates had their test enable tied low and now take scan_en"
+
 global_connect
 flow_check_supplies
 
