@@ -49,8 +49,10 @@ if {[llength $clock_gates]} {
 # Gate the registers that have an enable
 # Sets of 4 to 64 bits that share an enable get a gate of the RTL's own cell. Synthesis ties the gate's
 # test enable low, and the scan swap stage connects it to scan_en. Registers behind one of the RTL's
-# gates get none, and so do enables on late or untimed paths.
-set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 4 -max_bits 64 -not_behind_gates
+# gates get none, and so do enables on late or untimed paths. The registers of the memory wrappers
+# stay on the ungated tree with their macro, because a gate delays their clock past the macro's.
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 4 -max_bits 64 -not_behind_gates \
+    -except {u_delay*.u_ram u_capture*.u_ram}
 
 # Build
 puts "synth: building"
