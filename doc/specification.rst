@@ -1246,7 +1246,13 @@ with the registers. Each lane tree stays inside its receiver region, and the
 cfg tree serves only the cfg side of the bridge. The core and lane trees
 keep skew within 80 ps and insertion delay within 350 ps at SS, 0.63 V, 100 C
 with OCV. Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind
-``dpd_clock_gate``, with their test enable on ``scan_en``.
+``dpd_clock_gate``, with their test enable on ``scan_en``. Synthesis adds gates
+of the same cell for sets of 4 to 64 register bits that share an enable, and
+the layout connects their test enable to ``scan_en`` as well. The registers of
+the memory wrappers get no such gate, so that they stay on the tree with their
+macro. Every macro clock
+pin hangs on the core tree above all clock gates, because a macro needs its
+clock in cycles in which none of the registers beside it loads.
 
 The sinks of a tree are the clock pins of every register and macro that it
 clocks. Clock gates are part of the tree, not sinks. A sink's latency is the
