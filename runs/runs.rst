@@ -35,6 +35,13 @@ Run  Commit               Stage reached     WNS (ps)  TNS (ps)  Hold (ps) Overfl
 25   044d09b              release sign-off  +22.8     0         +7.3      0          0     108,020       16,928 (cells)
 26   a79f6f4              release sign-off  +22.8     0         +7.3      0          0     108,020       16,928 (cells)
 27   2e014e8              power recovery    +11.2     0         +6.1      n/a        n/a   108,020       16,867 (cells)
+28   ef99702, 1.2 layout  stage power       n/a       n/a       n/a       n/a        n/a   108,020       n/a
+29   a10db2f              power, slack      +24.0     0         +3.5      n/a        n/a   n/a           n/a
+30   a10db2f, tree trial  power, slack      +20.1     0         +7.6      n/a        n/a   n/a           n/a
+31   5aa61c2              power, slack      +24.9     0         +8.8      n/a        n/a   n/a           n/a
+32   f202df7              scan shift        n/a       n/a       n/a       n/a        n/a   n/a           n/a
+33   736c706              tree, stage power +12.1     0         +0.3      n/a        n/a   n/a           n/a
+34   ea527a7              record            +12.4     0         +5.2      0          n/a   106,598       16,711 (cells)
 ==== ==================== ================= ========= ========= ========= ========== ===== ============= ===============
 
 Runs 3, 5, 6 and 7 give sign-off's figures; run 3 was partial
@@ -90,6 +97,16 @@ Run 27 built the power recovery stage on release 1.2's routed layout and ran
 sign-off's slack, power, placement and routing checks on the result. Its row
 gives sign-off's figures, and its record gives the power before and after.
 The block's logic drew 34.78 mW at SS, 1.31 mW less than in release 1.2.
+
+Runs 28 to 34 are release 1.3's power recovery (``28-release-1.3.rst``). Run
+28 measured release 1.2's logic power at the clock tree stage and on the
+routed layout with ``make stage-power``. Runs 29 to 31 judged the inferred
+clock gates, a clock tree without BUFx12f, which broke the core tree's skew
+limit and was dropped, and the pipeline clock gates, each with sign-off's
+slack, power and goals checks. Run 32 added the recovery stage and failed the
+scan shift, run 33 fixed the gates' test enables and failed the clock tree
+report, and run 34 is ``make record`` on release 1.3's layout, at 27.66 mW of
+logic power.
 
 RTL freeze
 ----------
