@@ -42,6 +42,7 @@ Run  Commit               Stage reached     WNS (ps)  TNS (ps)  Hold (ps) Overfl
 32   f202df7              scan shift        n/a       n/a       n/a       n/a        n/a   n/a           n/a
 33   736c706              tree, stage power +12.1     0         +0.3      n/a        n/a   n/a           n/a
 34   ea527a7              record            +12.4     0         +5.2      0          n/a   106,598       16,711 (cells)
+35   657a441              release sign-off  +12.4     0         +5.2      0          0     106,598       16,711 (cells)
 ==== ==================== ================= ========= ========= ========= ========== ===== ============= ===============
 
 Runs 3, 5, 6 and 7 give sign-off's figures; run 3 was partial
@@ -108,6 +109,11 @@ scan shift, run 33 fixed the gates' test enables and failed the clock tree
 report, and run 34 is ``make record`` on release 1.3's layout, at 27.66 mW of
 logic power.
 
+Run 35 is release 1.3's release run, ``make signoff SIGNOFF_FLAGS=--release``
+from a clean checkout of commit 657a441 beside the locked testbench and
+limits. It ended with SIGNOFF PASS, nothing open, and every own check
+passing, with a final DEF equal to run 34's (``release-1.3.rst``).
+
 RTL freeze
 ----------
 
@@ -120,7 +126,8 @@ The RTL freeze held until the hand-off review, which found four RTL faults
 (cases H1 to H4 of the design review); they were fixed with directed tests
 that fail on the frozen RTL, and the outline did not change.
 
-The layout picture ``keflavik_dpd.png`` is ``build/flow/final.png`` of run 24
+The layout picture ``keflavik_dpd.png`` is ``build/flow/final.png`` of run 34
 (``make build/flow/final.png``), reduced to 800 pixels and 32 colours with
-ImageMagick's ``convert``. The pictures of release 1.0 (run 12) and of release
-1.1 (``keflavik_dpd_eco1.png``, run 15) are in the history at commit 9ac8177.
+ImageMagick's ``convert``; run 35's layout is the same. Release 1.2's picture
+(run 24) is in the history at commit a79f6f4, and those of release 1.0 (run 12)
+and of release 1.1 (``keflavik_dpd_eco1.png``, run 15) at commit 9ac8177.
