@@ -148,7 +148,9 @@ Continuous integration
 ----------------------
 
 ``.ci/run`` passed on commit c7b6d12, which differs from 657a441 in records
-and integration notes only, in 1,080 s.
+and integration notes only, in 1,080 s, and with an empty environment (only
+``PATH``, and a ``HOME`` that does not exist) on commit 72ca43f, which adds
+this record, in 1,211 s.
 
 What was not checked
 --------------------
