@@ -43,7 +43,7 @@ SYNTH_SDC ?= constraints/func.sdc
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_NETLIST): SHELL := /bin/bash
-$(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES)
+$(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SDC) $(CORE_PERIOD_FILE) $(RTL_FILES)
 	@mkdir -p $(SYNTH_DIR)
 	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log; exit $${PIPESTATUS[0]}
 	python3 scripts/cell_summary.py $(SYNTH_NETLIST) $(SLOW_LIBS) | tee $(SYNTH_DIR)/cell_summary.txt; exit $${PIPESTATUS[0]}
