@@ -10,6 +10,11 @@ PYTHON ?= python3
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_JOBS ?= 6
 
+# core_clk's period in ps, the one variable through which a configuration sets its clock: 941.18 for the
+# 1062.5 MHz grade and 813.80 for the 1228.8 MHz grade. The layout is built at the faster grade's.
+CORE_CLK_PERIOD_PS ?= 813.80
+export CORE_CLK_PERIOD_PS
+
 # The flow's home, which holds the kit, and the sign-off command's SDC helper, which the constraints
 # source in every session but sign-off's own
 FLOW_HOME ?= /opt/orfs/flow
@@ -18,11 +23,26 @@ export FLOW_HOME SIGNOFF_SDC_HELPER
 
 .DEFAULT_GOAL := all
 
+# The 1228.8 MHz grade's design file, with core_clk at 0.8138 ns, for its sign-off configuration
+DESIGN_1228 := $(BUILD)/keflavik_dpd_1228.design.json
+$(DESIGN_1228): design.json scripts/design_config.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/design_config.py --design design.json --period-ns 0.8138 --out $@
+
 # Netlists that equivalence proves: the placed one in continuous integration, which stops at
 # placement, and the routed one that the views ship in sign-off
 EQUIV_NETLIST = $(FLOW_DIR)/detail_place.v
 EQUIV_FINAL_NETLIST = $(FLOW_DIR)/$(TOP).v
 FLOW_DIR = $(BUILD)/flow
+
+# The period as a file that changes only with it, so that synthesis and the flow's stages run again
+# when the period changes
+CORE_PERIOD_FILE := $(BUILD)/core_period.txt
+FLOW_SDC_SOURCES := constraints/func.sdc $(CORE_PERIOD_FILE)
+$(CORE_PERIOD_FILE): FORCE
+	@mkdir -p $(@D)
+	@echo $(CORE_CLK_PERIOD_PS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 include tools/tools.mk
 include mk/flow.mk

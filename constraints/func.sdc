@@ -1,8 +1,16 @@
 # Keflavik-DPD functional mode
 
 # Clocks
-create_clock -name core_clk -period 941.18 [get_ports core_clk]
-set_clock_uncertainty -setup 28.24 [get_clocks core_clk]
+# core_clk's period in ps is the configuration's one variable, CORE_CLK_PERIOD_PS: 941.18 for the
+# 1062.5 MHz grade and 813.80 for the 1228.8 MHz grade. Its setup uncertainty is 3% of the period,
+# rounded up to 0.01 ps.
+if {![info exists ::env(CORE_CLK_PERIOD_PS)] || ![string is double -strict $::env(CORE_CLK_PERIOD_PS)]} {
+    error "CORE_CLK_PERIOD_PS must give core_clk's period in ps"
+}
+set core_period $::env(CORE_CLK_PERIOD_PS)
+set core_setup_uncertainty [expr {ceil(round($core_period * 3.0 * 1000.0) / 1000.0) / 100.0}]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # Time the recovered lane clocks at +100 ppm, their fastest
@@ -104,23 +112,17 @@ foreach lane {0 1 2 3} {
 }
 set_input_delay -clock cfg_clk 0 [get_ports cfg_rst_n]
 
-# Bound the core reset pin to one core period in place of recovery, because it asserts asynchronously and
-# its synchronizers release it
-set_max_delay -ignore_clock_latency 941.18 -from [get_ports core_rst_n]
-# Drop hold from the core reset pin, which its synchronizers release
-set_false_path -hold -from [get_ports core_rst_n]
-
-# Bound the lane reset pins to one lane period in place of recovery, because they assert asynchronously and
-# the lane synchronizers release them
-set_max_delay -ignore_clock_latency 4068.6 -from [get_ports lane_rst_n*]
-# Drop hold from the lane reset pins, which the lane synchronizers release
-set_false_path -hold -from [get_ports lane_rst_n*]
-
-# Bound the cfg reset pin to one cfg period in place of recovery, because it asserts asynchronously and its
-# synchronizer releases it
-set_max_delay -ignore_clock_latency 8000 -from [get_ports cfg_rst_n]
-# Drop hold from the cfg reset pin, which its synchronizer releases
-set_false_path -hold -from [get_ports cfg_rst_n]
+# Bound each reset pin to one period of its own clock in place of recovery, because it asserts
+# asynchronously and its synchronizers release it; the bound is read from the clock, so that it follows
+# the configuration's period. Drop hold from each, since the synchronizers release it.
+set reset_clocks [dict create core_rst_n core_clk cfg_rst_n cfg_clk]
+foreach lane {0 1 2 3} {
+    dict set reset_clocks lane_rst_n$lane lane_clk$lane
+}
+dict for {reset_pin reset_clock} $reset_clocks {
+    set_max_delay -ignore_clock_latency [get_property [get_clocks $reset_clock] period] -from [get_ports $reset_pin]
+    set_false_path -hold -from [get_ports $reset_pin]
+}
 
 # Crossings
 set period [dict create]

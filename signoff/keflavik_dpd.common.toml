@@ -1,13 +1,7 @@
 # Keflavik-DPD sign-off settings that the released layout and its changes share
 
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# The modes are in each configuration's own file, since the functional mode's core_clk period differs
+# between them.
 
 # Macros, with the project's own models
 [[macro]]

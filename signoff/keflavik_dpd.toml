@@ -1,4 +1,4 @@
-# Keflavik-DPD sign-off configuration
+# Keflavik-DPD sign-off configuration of the 1062.5 MHz grade (core_clk at 941.18 ps)
 include = ["signoff/keflavik_dpd.limits.toml", "signoff/keflavik_dpd.common.toml"]
 design = "design.json"
 patience = 3
@@ -17,3 +17,13 @@ gds = "$build/flow/final.gds"
 [frozen]
 start = "signoff/keflavik_dpd.footprint.def"
 keep = ["ports", "pins", "pin_order", "outline"]
+
+# Modes; the functional constraints take core_clk's period in ps from CORE_CLK_PERIOD_PS
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_CLK_PERIOD_PS = "941.18" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
