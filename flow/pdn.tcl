@@ -21,6 +21,42 @@ add_pdn_stripe -grid core -layer M2 -width $layout::pdn(rail_width) -followpins
 add_pdn_stripe -grid core -layer M5 -width $layout::pdn(m5_width) -pitch $layout::pdn(m5_pitch) -offset $layout::pdn(m5_offset)
 add_pdn_stripe -grid core -layer M6 -width $layout::pdn(m6_width) -pitch $layout::pdn(m6_pitch) -offset $layout::pdn(m6_offset)
 
+# Double the M6 straps across the macro rows
+# The register files draw the block's largest currents from columns 8.4 um wide, and the M6 straps carry
+# that current sideways from the M7 straps, so each row of macros that holds a register file, with a
+# margin on both sides, gets a second pair of M6 straps in each pitch, a quarter pitch from the first.
+set m6_pitch [expr {round($layout::pdn(m6_pitch) * $dbu)}]
+set m6_offset [expr {round($layout::pdn(m6_offset) * $dbu) + $m6_pitch / 4}]
+set dense_margin [expr {round($layout::pdn(dense_margin) * $dbu)}]
+set dense_rows {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $layout::pdn(dense_macro)} continue
+    set low [[$inst getBBox] yMin]
+    set high [[$inst getBBox] yMax]
+    foreach other [$block getInsts] {
+        if {![[$other getMaster] isBlock]} continue
+        set box [$other getBBox]
+        if {[$box yMax] > $low && [$box yMin] < $high} {
+            set low [expr {min($low, [$box yMin])}]
+            set high [expr {max($high, [$box yMax])}]
+        }
+    }
+    lappend dense_rows [list [expr {$low - $dense_margin - [$core yMin]}] [expr {$high + $dense_margin - [$core yMin]}]]
+}
+if {[llength $dense_rows] != 2} {
+    flow_fail "expected two macro rows with a $layout::pdn(dense_macro), found [llength $dense_rows]"
+}
+foreach row $dense_rows {
+    lassign $row low high
+    set low [expr {max($low, 0)}]
+    set high [expr {min($high, [$core dy])}]
+    set first [expr {$m6_offset + max(0, int(ceil(($low - $m6_offset) / double($m6_pitch)))) * $m6_pitch}]
+    set count [expr {($high - $first) / $m6_pitch + 1}]
+    puts "FLOW-PDN M6 straps doubled from [expr {($first + [$core yMin]) / double($dbu)}] um, $count pairs"
+    add_pdn_stripe -grid core -layer M6 -width $layout::pdn(m6_width) -pitch $layout::pdn(m6_pitch) \
+        -offset [expr {$first / double($dbu)}] -number_of_straps $count
+}
+
 # Put the M7 straps between the reserved bands
 # VDD and VSS stand at a quarter and three quarters of each free span, one band pitch apart.
 set m7_pitch [[[ord::get_db_tech] findLayer M7] getPitchX]

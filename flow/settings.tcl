@@ -131,6 +131,8 @@ namespace eval layout {
     set pdn(macro_m5_offset) 0.6
     set pdn(macro_halo) 0.54
     set pdn(m6_m7_cut_pitch) 0.078
+    set pdn(dense_macro) fakeregfile_128x64
+    set pdn(dense_margin) 5.4
 
     # Scan chains by clock, in the order of their scan_in bits
     set scan(chains) {core_clk 16 lane_clk0 1 lane_clk1 1 lane_clk2 1 lane_clk3 1 cfg_clk 1}
