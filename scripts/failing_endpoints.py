@@ -23,6 +23,9 @@ def parse_options():
     parser.add_argument("--mode", default="func", help="mode name for the report")
     parser.add_argument("--report", required=True, help="reStructuredText report to write")
     parser.add_argument("--title", default="", help="what was timed, for the report's first line")
+    parser.add_argument("--icg-liberty", default="",
+                        help="folder for copies of the clock gates' Liberty without the enable condition, as sign-off "
+                             "reads them, for scan shift")
     parser.add_argument("--reuse", action="store_true", help="read the sessions' files from an earlier run")
     return parser.parse_args()
 
@@ -68,6 +71,8 @@ def main():
     if not options.reuse:
         try:
             layout_check.require_inputs(options.layout, options.spef, options.sdc, options.netlist)
+            if options.icg_liberty:
+                os.environ["CHECK_ICG_LIBERTY"] = str(Path(options.icg_liberty).resolve())
             print(f"failing: timing {options.mode} mode with {options.sdc}", flush=True)
             layout_check.run_sessions("failing", "failing_endpoints.tcl", list(SIDES), options)
         except layout_check.CheckError as error:
@@ -89,6 +94,19 @@ def main():
               f"total {total:.1f} ps", flush=True)
         lines += [f"{check.capitalize()} at {label}: {len(rows)} failing endpoints, worst slack {worst:.1f} ps, "
                   f"total negative slack {total:.1f} ps.", ""]
+        named = Path(options.work) / f"named_{corner}.tsv"
+        try:
+            groups = [line.split("\t") for line in named.read_text().splitlines()]
+        except OSError as error:
+            print(f"failing: ERROR cannot read {named}: {error}")
+            return 2
+        if len(groups) != 2 or any(len(group) != 4 for group in groups):
+            print(f"failing: ERROR {named} does not hold the two named path groups")
+            return 2
+        lines += [table(["Path group", "Worst (ps)", "Worst path"],
+                        [[name, f"{float(slack):.1f}", f"{start} to {end}"] for name, slack, start, end in groups]), ""]
+        for name, slack, start, end in groups:
+            print(f"failing: {options.mode} {check} at {label}: {name} {float(slack):.1f} ps, {start} to {end}")
         if not rows:
             continue
         by_class = collections.defaultdict(list)

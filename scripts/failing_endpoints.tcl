@@ -42,6 +42,27 @@ foreach end $ends {
         [clock_name [get_property $end startpoint_clock]] [clock_name [get_property $end endpoint_clock]]] \t]
 }
 close $file
+
+# Give the worst slack of the named path groups: the LMS accumulate into the banks' write ports and
+# the carrier outputs' tready
+set named [dict create \
+    lms_accumulate [list -to [get_pins -quiet {u_lms*.u_bank.u_macro/wdata_in*}]] \
+    output_tready [list -from [get_ports -quiet {m_axis_c*_tready}]]]
+set file [open $check_work/named_$check_corner.tsv w]
+dict for {name range} $named {
+    if {[llength [lindex $range 1]] == 0} {
+        error "the path group $name matches no pin"
+    }
+    set paths [sta::find_timing_paths -path_delay $side {*}$range -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $paths] == 0} {
+        error "the path group $name has no timed path"
+    }
+    set path [lindex $paths 0]
+    puts $file [join [list $name [format %.3f [expr {[$path slack] * 1e12}]] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]] \t]
+}
+close $file
+
 set file [open $check_work/worst_$check_corner.txt w]
 puts $file [format %.3f [expr {[sta::worst_slack_cmd $side] * 1e12}]]
 close $file
