@@ -23,6 +23,7 @@
     "rtl/dpd_sram_1r1w.sv",
     "rtl/dpd_sram_sp.sv",
     "rtl/dpd_sync.sv",
+    "rtl/dpd_sync3.sv",
     "rtl/dpd_xmix.sv",
     "rtl/keflavik_dpd.sv"
   ],

@@ -12,6 +12,7 @@ set block [ord::get_db_block]
 # location, so that placement buffers neither.
 array set twins $layout::scan(cells)
 set swapped 0
+set sync_stages 0
 set unscanned {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -27,6 +28,10 @@ foreach inst [$block getInsts] {
     }
 
     set name [$inst getName]
+    if {[regexp $layout::scan(sync_stages) [string map {\\ {}} $name]]} {
+        set suffix $layout::scan(sync_flavour)
+        incr sync_stages
+    }
     set twin [$db findMaster $twins($plain)_$suffix]
     set new [odb::dbInst_create $block $twin ${name}__scan]
     foreach iterm [$inst getITerms] {
@@ -51,6 +56,13 @@ foreach item [lsort -index 0 $unscanned] {
 }
 close $file
 puts "FLOW-SCAN swapped $swapped flops, [llength $unscanned] reset synchronizer flops stay unscanned"
+
+# Check the synchronizer stages by count, so that a renamed stage cannot keep its slower flop
+if {$sync_stages != $layout::scan(sync_count)} {
+    flow_fail "$sync_stages lane-to-core synchronizer stages took the $layout::scan(sync_flavour) flop, where\
+        $layout::scan(sync_count) are needed"
+}
+puts "FLOW-SCAN $sync_stages lane-to-core synchronizer stages take $layout::scan(sync_flavour) flops"
 
 # Connect the test enable of every clock gate to scan_en
 # Synthesis ties the test enable of the gates that it infers low, and their registers would get no

@@ -138,6 +138,12 @@ namespace eval layout {
     set scan(chains) {core_clk 16 lane_clk0 1 lane_clk1 1 lane_clk2 1 lane_clk3 1 cfg_clk 1}
     set scan(cells) {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
     set scan(enable) scan_en
+
+    # The stages of the lane-to-core synchronizers take the LVT scan flop, which resolves a metastable
+    # state with a time constant of 13 ps at SS against the RVT flop's 22.5 ps
+    set scan(sync_stages) {^u_lane_rx\d\.(g_write_gray_sync\[\d+\]\.u_sync|u_lane_up_sync|u_overflow_sync)\.sync_stage\d}
+    set scan(sync_flavour) ASAP7_75t_L
+    set scan(sync_count) 84
     set scan(buffer) BUFx4_ASAP7_75t_L
     set scan(fanout) 24
 

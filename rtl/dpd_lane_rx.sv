@@ -107,11 +107,13 @@ module dpd_lane_rx
 
   // Core side
 
-  // Bring the write pointer, the lane reset and the overflow level over.
+  // Bring the write pointer, the lane reset and the overflow level over, through three stages.
+  // A lane clock from the core's reference is exactly a fifth of the core clock, so these stages can
+  // sample every change at one phase and need the third stage's resolution time.
   // The reset comes from its asynchronously cleared stage, so the core sees it before any word
   // written at the two edges that the write side takes to stop.
   for (genvar i = 0; i < PW; i++) begin : g_write_gray_sync
-    dpd_sync u_sync (
+    dpd_sync3 u_sync (
       .clk   (core_clk),
       .rst_n (core_rst_n),
       .d     (write_gray[i]),
@@ -119,14 +121,14 @@ module dpd_lane_rx
     );
   end
 
-  dpd_sync u_lane_up_sync (
+  dpd_sync3 u_lane_up_sync (
     .clk   (core_clk),
     .rst_n (core_rst_n),
     .d     (lane_early_n),
     .q     (lane_up)
   );
 
-  dpd_sync u_overflow_sync (
+  dpd_sync3 u_overflow_sync (
     .clk   (core_clk),
     .rst_n (core_rst_n),
     .d     (overflow_toggle),
