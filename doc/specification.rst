@@ -7,8 +7,10 @@ engine of a multi-band FDD radio unit. It adds anti-phase intermodulation terms
 to four transmit carriers, so that the products that land in the uplink are
 nulled at the antenna. An LMS loop adapts the terms from the uplink residual,
 which the receive converter's PHY sends on four lanes. The design is one flat
-block, ``keflavik_dpd``, in ASAP7 at 1.0625 GHz, with eight SRAM macros, four
-asynchronous lane clocks, a register clock and about 100,000 placed cells. Its
+block, ``keflavik_dpd``, in ASAP7, with eight SRAM macros, four asynchronous
+lane clocks, a register clock and about 100,000 placed cells. One layout serves
+two clock grades, with ``core_clk`` at 1.0625 GHz or at 1.2288 GHz (section
+Clock grades). Its
 ports, timing budgets and registers are given in the Keflavik-DPD interface,
 which you need alongside this document.
 
@@ -262,8 +264,9 @@ power at any loop phase. A loop phase of 180 degrees takes rot = (−32768, 0).
 Pipelining rules
 ----------------
 
-Every path on ``core_clk`` is pipelined for 941 ps at SS with 5% OCV, which is
-about 12 to 14 gate levels between flops. A 16x17 multiplier takes two stages
+Every path on ``core_clk`` is pipelined for 813.80 ps, the period of the
+faster clock grade, at SS with 5% OCV, which is about 11 to 12 gate levels
+between flops. A 16x17 multiplier takes two stages
 (partial products and compression, then the final add). An adder wider than
 about 24 bits followed by a saturation takes a stage of its own. The one
 exception is the LMS accumulate, from the bank wrapper's read register through
@@ -282,7 +285,8 @@ slot. Each output FIFO holds eight samples and drives ``tdata`` and ``tvalid``
 from flops.
 
 One slot per four cycles gives 1062.5 MHz / 4 = 265.6 M sets/s against the
-245.76 MS/s of each carrier, a margin of 8.1%. The workload run measures the
+245.76 MS/s of each carrier, a margin of 8.1%, and 1228.8 MHz / 4 =
+307.2 M sets/s in the faster grade, a margin of 25%. The workload run measures the
 sustained rate as ``carrier_msps``.
 
 Latency counts per carrier from its own input handshake, as the interface
@@ -450,7 +454,8 @@ LMS engine
 Pairing
 -------
 
-Pairs arrive every 1062.5 MHz / 122.88 MHz = 8.65 core cycles on average. Each
+Pairs arrive every 1062.5 MHz / 122.88 MHz = 8.65 core cycles on average, and
+every 10 core cycles at 1228.8 MHz. Each
 pair carries e_lo (lane 2j) and e_hi (lane 2j + 1) of band j and its base
 S_BASE + 2r. Residual r of lane k is paired with basis sample
 
@@ -946,7 +951,7 @@ Clocks, resets and modes
      - Setup / hold uncertainty
    * - ``core_clk``
      - radio clock synthesizer
-     - 941.18 ps
+     - 941.18 ps or 813.80 ps, by grade
      - 10 ns
      - 3% / 8 ps
    * - ``lane_clk0`` to ``3``
@@ -961,7 +966,9 @@ Clocks, resets and modes
      - 3% / 8 ps
 
 All six clocks are asynchronous to one another, and there are no generated
-clocks. The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
+clocks. Where the radio derives ``core_clk`` and the lane clocks from one
+reference, a lane clock at its nominal frequency is exactly ``core_clk``/5 in
+the 1228.8 MHz grade, and section Synchronizer MTBF covers that case. The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
 ``test_mode`` are 1 and all six clocks run at 100 MHz.
 
 Every domain has its own active-low reset (``core_rst_n``, ``lane_rst_n0`` to
@@ -991,6 +998,47 @@ side forwards no request until it sees busy and acknowledge both low. During a
 core reset it completes an access in flight with ``reg_rdata`` = 0, and after
 it the core side accepts a request only once it has seen the request low. An
 access is therefore done at most once.
+
+Clock grades
+------------
+
+The block is built once and signed off at two periods of ``core_clk``. Every
+other clock, the carrier rate of 245.76 MS/s and every limit but the power goal
+are the same in both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 14 16 32
+
+   * - Grade
+     - ``core_clk``
+     - Setup uncertainty
+     - Logic power goal at SS
+     - Sign-off configuration
+   * - 1062.5 MHz
+     - 941.18 ps
+     - 28.24 ps
+     - 30.6 mW
+     - ``keflavik_dpd``
+   * - 1228.8 MHz
+     - 813.80 ps
+     - 24.42 ps
+     - 31.5 mW
+     - ``keflavik_dpd_1228``
+
+The functional constraints take the period in ps from the variable
+``CORE_CLK_PERIOD_PS``, and derive the setup uncertainty (3% of the period,
+rounded up to 0.01 ps) and every bound that follows from a period from it:
+the crossings into the core and the ``core_rst_n`` bound. Each sign-off
+configuration sets the variable in its functional mode, and make sets it to
+813.80 for synthesis and layout, so the layout is built and repaired at the
+faster grade's period and holds at the slower one with more slack. Scan shift
+runs at 10 ns in both grades.
+
+Most registers sit behind pipeline gates that open per slot step or per data
+event, so their clock power follows the sample rate in either grade. Only the
+ungated tree, the gate cells and the ungated registers follow ``core_clk``,
+which is why the faster grade's power goal is only 0.9 mW higher.
 
 Floorplan
 =========
@@ -1273,9 +1321,11 @@ clock is taken off the period:
    * - Ports
      - Margin inside the block
    * - North inputs, east ``tready``
-     - 941 − 28 − 375 = 538 ps from the port to the first flop
+     - 813.8 − 24.4 − 375 = 414 ps from the port to the first flop (538 ps at
+       941.18 ps)
    * - North ``tready``, east outputs
-     - 941 − 28 − 425 = 488 ps for insertion delay, clock-to-Q and the route
+     - 813.8 − 24.4 − 425 = 364 ps for insertion delay, clock-to-Q and the
+       route (488 ps at 941.18 ps)
    * - South
      - 8000 − 240 − 4000 = 3760 ps each way
    * - West, setup
