@@ -327,6 +327,67 @@ skewed, the slot waits for the last one, so the earliest carrier's latency
 grows by the skew, to 18 cycles at the 3 cycles that the interface allows. The
 skew run checks this against the limit.
 
+Output FIFO
+-----------
+
+Each output FIFO stores seven samples in entries written through clock gates,
+and its output register is the eighth. A sample goes straight to the output
+register when no entry is stored and the register is empty or handing its word
+over. Otherwise it is written at the tail and reaches the output register from
+the head in order. ``out_space`` is low while eight samples are held or in
+flight, counted from the slot start that reserves them to the transfer that
+pops them.
+
+``m_axis_cK_tready`` arrives 375 ps after the clock, so at 1228.8 MHz only
+813.80 − 24.41 − 375 = 414 ps remain for it inside the block. For that reason
+``tready`` drives nothing but one multiplexer level in front of each flop that
+it affects. Both inputs of that multiplexer come from registered state only
+(the stored entries, the pointers, the injector's output register and the
+current output word).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Register
+     - Next value with ``tready`` high
+     - Next value with ``tready`` low
+   * - ``m_tvalid``
+     - high if an entry is stored or a sample arrives
+     - as with ``tready`` high, or high if ``tvalid`` is high
+   * - ``m_tdata``
+     - the head entry, or the arriving sample if no entry is stored
+     - the current word if ``tvalid`` is high, else as with ``tready`` high
+   * - ``head``
+     - advanced if an entry is stored
+     - advanced if an entry is stored and ``tvalid`` is low
+   * - ``tail``
+     - advanced if a sample arrives while an entry is stored
+     - advanced if a sample arrives while an entry is stored or ``tvalid`` is
+       high
+   * - ``stored``
+     - up by one as ``tail`` advances and down by one as ``head`` advances
+     - as with ``tready`` high
+   * - ``held``
+     - ``held`` + ``reserve`` − ``tvalid``
+     - ``held`` + ``reserve``
+
+A reset clears every register of the table except ``m_tdata`` in both columns.
+No clock gate enable depends on ``tready``, because a gate's enable is due
+before the flops' data. The output register's gate opens whenever an entry is
+stored or a sample arrives, and the register holds its word through the
+multiplexer. An entry is written whenever a sample arrives while an entry is
+stored or ``tvalid`` is high. If ``tready`` then lets that sample pass straight
+to the output, the write lands in the free tail entry and the tail pointer does
+not move.
+
+With ``scan_en`` low, the ports behave exactly as those of release 1.3 on
+every cycle after the first reset edge, and ``tdata`` from the first valid word
+on, because neither output register has a reset. ``make check-outstage`` proves
+this by k-induction against a copy of release 1.3's FIFO for any input sequence.
+``make check-outstage-bad`` must fail on a copy whose ``tdata`` bit 0 takes
+``tready`` one cycle late.
+
 Memories
 ========
 
