@@ -25,22 +25,26 @@ module dpd_out_fifo (
   logic        write_entry;
   logic        output_clk;
   logic [31:0] head_entry;
-  logic [31:0] next_word;
-  logic [31:0] stalled_word;
   logic [2:0]  head_step;
   logic [2:0]  tail_step;
   logic        stalled_take;
   logic        stalled_store;
-  logic        ready_valid;
-  logic        stalled_valid;
-  logic [2:0]  ready_head;
-  logic [2:0]  stalled_head;
-  logic [2:0]  ready_tail;
-  logic [2:0]  stalled_tail;
-  logic [2:0]  ready_stored;
-  logic [2:0]  stalled_stored;
-  logic [3:0]  ready_held;
-  logic [3:0]  stalled_held;
+
+  // Next values for m_tready high and low
+  // They are kept as nets because synthesis otherwise folds m_tready back into the enable
+  // and reset logic, up to seven cells deep in front of the flops.
+  (* keep *) logic [31:0] next_word;
+  (* keep *) logic [31:0] stalled_word;
+  (* keep *) logic        ready_valid;
+  (* keep *) logic        stalled_valid;
+  (* keep *) logic [2:0]  ready_head;
+  (* keep *) logic [2:0]  stalled_head;
+  (* keep *) logic [2:0]  ready_tail;
+  (* keep *) logic [2:0]  stalled_tail;
+  (* keep *) logic [2:0]  ready_stored;
+  (* keep *) logic [2:0]  stalled_stored;
+  (* keep *) logic [3:0]  ready_held;
+  (* keep *) logic [3:0]  stalled_held;
 
   assign occupied = stored != 3'd0;
   assign available = occupied | in_valid;
