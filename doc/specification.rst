@@ -1101,6 +1101,101 @@ event, so their clock power follows the sample rate in either grade. Only the
 ungated tree, the gate cells and the ungated registers follow ``core_clk``,
 which is why the faster grade's power goal is only 0.9 mW higher.
 
+Synchronizer MTBF
+-----------------
+
+Each lane receiver brings seven lane-domain bits to ``core_clk``: the five
+bits of the write Gray pointer (``g_write_gray_sync[i].u_sync``), the lane-up
+level (``u_lane_up_sync``) and the overflow toggle (``u_overflow_sync``). The
+block holds 28 of them. Each goes through ``dpd_sync3``, three stages
+(``sync_stage1`` to ``sync_stage3``) of which the core reads only the last,
+and the scan swap gives all 84 stages the LVT scan flop
+``SDFHx1_ASAP7_75t_L``. Every other synchronizer is a two-stage ``dpd_sync``.
+
+When core and lanes share a reference at the 1228.8 MHz grade, a lane clock at
+its nominal frequency is exactly ``core_clk``/5. A synchronizer then samples
+its bit at one fixed phase, and if that phase lies in the flop's aperture,
+every transition of the bit starts a metastable event. The failure rate of a
+bit is therefore taken as its transition rate times exp(-t/tau), with t its
+resolution time, and not as the usual random-phase rate, which is smaller by
+the aperture times the core frequency. At 1062.5 MHz the phase drifts, and the
+same figure is an upper bound.
+
+The bound
+~~~~~~~~~
+
+A miss leaves a stage unresolved when the next samples it, so the empty flag,
+the flush target and the read side can take different values of one pointer.
+The core can then read an entry that the lane has not written, or report an
+overflow that did not happen. The wrong residual words reach the LMS loop, and
+the cancellation stays wrong until the next flush, which the radio sees as
+uplink interference with no error flag. A chip carries four blocks and a radio
+one chip. The bound allows fewer than one miss among 10^6 radios over 20 years
+of service, so the chip MTBF must be at least 2.0 x 10^7 years at SS, and a
+block's at least 8.0 x 10^7 years.
+
+Method
+~~~~~~
+
+The flop is characterized in ngspice with the deck
+``tests/mtbf/sdfh_metastable.sp`` at SS (0.63 V, 100 C, the kit's
+``7nm_SS.pm``), on the kit's extracted netlist of the cell with scan enable
+at 0, a 30 ps clock slew, a 40 ps data slew and the D pin of a second flop on
+QN. The slews are those of the first stages at SS, 24 to 32 ps on the clock
+and 29 to 57 ps on the data. The data edge is bisected against the clock edge
+to the setup point within 10^-20 s, and then placed 10^-17 s to 10^-10 s to
+either side. Each run gives the time at which QN leaves the band of 25% to
+75% of the supply. The line t = t0 - tau ln|dt - dt0| is fitted from
+10^-17 s to 10^-15 s, where the flop is deep in its metastable region, and the
+aperture is exp((t0 - tn)/tau), with tn the same exit time far from the setup
+point. Only the side where the new value is captured shows a delayed exit on
+the R and L flops. Scan enable at 0 is the functional case.
+
+The resolution time of a synchronizer is the sum of the setup slacks at SS of
+its hops (``sync_stage1`` to ``sync_stage2`` and ``sync_stage2`` to
+``sync_stage3``) on the routed layout, with the functional
+constraints at the grade's ``core_clk``. The slack already holds the nominal
+clock to QN, the wire, the setup time, the uncertainty and the clock skew.
+Write pointer bit k changes at most once in 2^(k+1) lane clocks, and bit 4 as
+often as bit 3, because the pointer steps at most once a lane clock. The
+lane-up level and the overflow toggle are taken at one change every lane
+clock. The lane clock is 245.76 MHz at +100 ppm.
+
+``make check-mtbf`` times both grades on the routed layout, computes every
+synchronizer's MTBF from the committed flop figures
+(``tests/mtbf/characterization.json``), and fails if the chip MTBF at either
+grade is under the bound or if any input is missing or cannot be read.
+``make check-mtbf-bad`` must fail on a tau of 60 ps, on a session cut to 20
+synchronizers and on a missing characterization. ``make mtbf-characterize``
+reruns ngspice.
+
+Figures
+~~~~~~~
+
+The flop figures come from ``make mtbf-characterize``:
+
+=====================  ==========  ============  =============
+Flop                   Data edge   Tau (ps)      Aperture (ps)
+=====================  ==========  ============  =============
+``SDFHx1_..._R``       rise        22.48         2.57
+``SDFHx1_..._R``       fall        22.50         1.18
+``SDFHx1_..._L``       rise        13.04         1.32
+``SDFHx1_..._L``       fall        12.50         2.25
+``SDFHx1_..._SL``      rise        12.66         1.20
+``SDFHx1_..._SL``      fall        13.65         1.40
+=====================  ==========  ============  =============
+
+With two RVT stages, release 1.3's layout gave a chip MTBF of 48 s at
+1228.8 MHz and 3.3 hours at 1062.5 MHz, with resolution times of 572.9 and
+696.5 ps. Estimated from the same figures, with the new hop's slack taken
+equal to the first, a third RVT stage alone would still miss the bound at
+1228.8 MHz by a factor of about 40, and two LVT stages by about 10^6. Three
+LVT stages give resolution times of
+at least 1258.4 ps at 1228.8 MHz and 1505.6 ps at 1062.5 MHz, and a chip MTBF
+of 1.8 x 10^25 years at 1228.8 MHz (``runs/sync_mtbf.rst`` has the figures of
+the release layout). The core sees every lane bit one core cycle later, which
+the elastic buffer absorbs, since 10 of its 16 entries are in use.
+
 Floorplan
 =========
 
