@@ -58,6 +58,11 @@ proc recover_limit_violations {} {
 
 set before [recover_worst $scenes]
 set limits_before [recover_limit_violations]
+
+# Hold the slews a margin under the kit's limit while changes are chosen, because the nets of the
+# downsized cells are routed again at the end, and their routed slews can exceed the estimate
+set_max_transition [expr {$layout::recover(slew_limit) - $layout::recover(slew_margin)}] [current_design]
+set limits_chosen [recover_limit_violations]
 dict for {mode pair} $before {
     puts [format "FLOW-RECOVER before %s setup %.1f ps, hold %.1f ps" $mode {*}$pair]
 }
@@ -74,8 +79,22 @@ foreach cell [get_cells *] {
     dict set timer_names [$inst getName] [get_full_name $cell]
 }
 
-# Keep the clock trees, clock gates, synchronizers and Gray pointer cells
+# Keep the clock trees, clock gates, synchronizers, Gray pointer cells and port drivers
+# A port's driver is kept because its wire to the pin is routed again after a change, and on
+# run 39's layout the downsized driver of scan_out[16], 295 um from its pin, came out 25 ps over
+# the slew limit.
 set kept [dict create]
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            dict set kept [dict get $timer_names [[$iterm getInst] getName]] "port driver"
+        }
+    }
+}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
         continue
@@ -364,7 +383,7 @@ foreach from [lrange $flavours 0 end-1] {
                 dict set moves $name $target
             }
         }
-        recover_pass "$from to $to" $moves $scenes $limits_before
+        recover_pass "$from to $to" $moves $scenes $limits_chosen
     }
 }
 
@@ -394,13 +413,14 @@ dict for {name inst} $recover_insts {
         dict set sized_from $name $master
     }
 }
-recover_pass downsizing $moves $scenes $limits_before $layout::recover(size_hold_floor)
+recover_pass downsizing $moves $scenes $limits_chosen $layout::recover(size_hold_floor)
 
 set unrouted [recover_worst $scenes]
 dict for {mode pair} $unrouted {
     puts [format "FLOW-RECOVER unrouted %s setup %.1f ps, hold %.1f ps" $mode {*}$pair]
 }
-puts "FLOW-RECOVER unrouted [recover_limit_violations] limit violations"
+puts "FLOW-RECOVER unrouted [recover_limit_violations] limit violations with the margin"
+set_max_transition $layout::recover(slew_limit) [current_design]
 
 # Put the downsized cells back, then downsize them again in a routing session
 # The session routes again only the nets whose pins change in it, so it must see exactly these.

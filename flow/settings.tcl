@@ -194,6 +194,11 @@ namespace eval layout {
     # The nets of a downsized cell are routed again, so only cells with this much hold slack are
     # downsized.
     set recover(size_hold_floor) 10
+
+    # The kit's slew limit, and the margin under it while changes are chosen: on run 39's layout
+    # twelve pins of one rerouted net came out 0.02 to 0.2 ps over the limit without it.
+    set recover(slew_limit) 320
+    set recover(slew_margin) 10
 }
 
 # Session procedures
