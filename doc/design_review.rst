@@ -689,3 +689,89 @@ cases Q1 to Q3. Each row gives the failing case, the fix and what covers it.
        it counted leakage twice and left out the clock gates.
      - The figures are the power table's four classes.
      - None needed.
+
+1228.8 MHz grade review
+=======================
+
+Release 1.4 closes one layout at ``core_clk`` = 813.80 ps and signs it off at
+both clock grades. The plan of that work was read before it began, and the
+reading found the cases G1 to G5. Each row gives the failing case, the fix and
+what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 33 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - serious
+     - Moving every multiplier's stage boundary into the compression holds
+       each stage-1 result as two rows, about 2,300 more scan flops
+       (840 um², 2 mW). Starting utilization goes from 51.2% to about 53.4%
+       against the floorplan check's 53.5%, and with SLVT at 20% (0.9 mW of
+       leakage) the 941.18 ps grade lands at 30.5 to 31 mW against its
+       30.6 mW goal.
+     - Each remedy is costed in register bits, area and power at both clocks
+       before it is chosen, and every judged layout records its
+       utilization and its logic power at both clocks. Release 1.3's RTL,
+       synthesized and placed at 813.80 ps, already met placed setup, so no
+       stage boundary moved. The registers added are the 28 third
+       synchronizer stages, and the output stage adds logic but no register.
+     - The judged layouts' table in release 1.4's run record
+       (``runs/36-release-1.4.rst``). The floorplan check and both power
+       goals on the release layout.
+   * - G2
+     - serious
+     - A goal of 33.0 mW scales the whole clock tree and every register with
+       the clock, but 17,788 of 20,364 registers sit behind gates that open at
+       the sample rate. The configuration phase, with the pipeline gates shut,
+       draws 6.48 mW with 0.62 mW leakage, so the clock-driven part is at most
+       5.9 mW and the rise at most 0.9 mW.
+     - The 1228.8 MHz grade's goal is 30.6 + 0.9 = 31.5 mW.
+     - Release 1.3's layout timed at 813.80 ps (run 36): 28.64 mW against
+       27.66 mW at 941.18 ps, a rise of 0.98 mW. Sign-off's power check in
+       both configurations.
+   * - G3
+     - serious
+     - The macros' Liberty views charge about 1.35 pJ per clock edge whatever
+       the enables, and the drop has sat at 2.37% at a register file since
+       release 1.0. At 1228.8 MHz a register file draws about 12.75 mW
+       instead of 11.86 mW, and the drop reaches about 2.54% against 2.5%.
+     - The grid below M7 doubles its M6 straps across both macro rows, each
+       with a register file, from the first floorplan. M7's straps and the
+       reserved bands stay as they are.
+     - Run 36 measured 2.54% on release 1.3's layout at 813.80 ps, and run
+       38 1.96% with the doubled straps. Sign-off's ir check in both
+       configurations.
+   * - G4
+     - serious
+     - The SDC bounds ``core_rst_n`` by a literal 941.18 ps. At 813.80 ps a
+       reset path from the south pins to the ``tready`` and ``tvalid`` gates
+       on the north and east edges can take longer than a period and still
+       pass, so a transfer could complete on the edge after reset is
+       asserted.
+     - Every reset pin's bound is read from its clock's period, and each
+       configuration sets ``core_clk``'s period and uncertainty through the
+       one variable ``CORE_CLK_PERIOD_PS``.
+     - The resolved SDCs of both grades, in which every reset pin's bound
+       equals its clock's period, read back against each configuration's
+       sign-off (``views-sdc-check``).
+   * - G5
+     - serious
+     - A lane clock at nominal frequency is exactly ``core_clk``/5, so a
+       core-side synchronizer can sample a Gray pointer bit or marker at a
+       fixed phase. If that phase lies in the flop's aperture, every
+       transition is metastable, with 127 ps less resolution time than at
+       941.18 ps. The restart run and the Gray report measure delay and
+       spread only.
+     - The synchronizer MTBF is computed at SS for the fixed-phase case from
+       the flop's characterized time constant and aperture, against the
+       bound in the specification (section Synchronizer MTBF). Two RVT
+       stages gave 48 s, so the 28 lane-to-core synchronizers take three
+       LVT stages.
+     - ``check-mtbf`` on the routed layout and ``check-mtbf-bad``. The bench
+       on the final RTL.
