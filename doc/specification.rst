@@ -1191,9 +1191,8 @@ With two RVT stages, release 1.3's layout gave a chip MTBF of 48 s at
 equal to the first, a third RVT stage alone would still miss the bound at
 1228.8 MHz by a factor of about 40, and two LVT stages by about 10^6. Three
 LVT stages give resolution times of
-at least 1258.4 ps at 1228.8 MHz and 1505.6 ps at 1062.5 MHz, and a chip MTBF
-of 1.8 x 10^25 years at 1228.8 MHz (``runs/sync_mtbf.rst`` has the figures of
-the release layout). The core sees every lane bit one core cycle later, which
+at least 1209.3 ps at 1228.8 MHz and 1456.5 ps at 1062.5 MHz, and a chip MTBF
+of 2.1 x 10^24 years at 1228.8 MHz on run 39's layout (``runs/sync_mtbf.rst``). The core sees every lane bit one core cycle later, which
 the elastic buffer absorbs, since 10 of its 16 entries are in use.
 
 Floorplan
