@@ -10,9 +10,19 @@ PYTHON ?= python3
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_JOBS ?= 6
 
-# core_clk's period in ps, the one variable through which a configuration sets its clock: 941.18 for the
-# 1062.5 MHz grade and 813.80 for the 1228.8 MHz grade. The layout is built at the faster grade's.
-CORE_CLK_PERIOD_PS ?= 813.80
+# Clock grades, one sign-off configuration each, the layout's own first
+# A configuration's functional mode sets core_clk's period in ps as CORE_CLK_PERIOD_PS, and make reads
+# it from there, so that the configuration stays the one place that holds it.
+GRADES := keflavik_dpd_1228 $(TOP)
+LAYOUT_GRADE := keflavik_dpd_1228
+grade_period_ps = $(or $(shell sed -n -E 's/^vars *= *\{ *CORE_CLK_PERIOD_PS *= *"([0-9.]+)" *\}.*/\1/p' \
+	signoff/$(1).toml),$(error signoff/$(1).toml sets no CORE_CLK_PERIOD_PS))
+$(foreach grade,$(GRADES),$(eval PERIOD_PS_$(grade) := $(call grade_period_ps,$(grade))))
+ps_to_ns = $(shell awk 'BEGIN { printf "%g", $(1) / 1000 }')
+
+# core_clk's period in ps for synthesis, the flow and every session that reads the functional
+# constraints without a grade of its own
+CORE_CLK_PERIOD_PS ?= $(PERIOD_PS_$(LAYOUT_GRADE))
 export CORE_CLK_PERIOD_PS
 
 # The flow's home, which holds the kit, and the sign-off command's SDC helper, which the constraints
@@ -23,11 +33,12 @@ export FLOW_HOME SIGNOFF_SDC_HELPER
 
 .DEFAULT_GOAL := all
 
-# The 1228.8 MHz grade's design file, with core_clk at 0.8138 ns, for its sign-off configuration
+# The 1228.8 MHz grade's design file, with core_clk at its configuration's period
 DESIGN_1228 := $(BUILD)/keflavik_dpd_1228.design.json
-$(DESIGN_1228): design.json scripts/design_config.py
+$(DESIGN_1228): design.json scripts/design_config.py signoff/keflavik_dpd_1228.toml
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/design_config.py --design design.json --period-ns 0.8138 --out $@
+	$(PYTHON) scripts/design_config.py --design design.json --period-ns $(call ps_to_ns,$(PERIOD_PS_keflavik_dpd_1228)) \
+	  --out $@
 
 # Netlists that equivalence proves: the placed one in continuous integration, which stops at
 # placement, and the routed one that the views ship in sign-off
