@@ -94,22 +94,31 @@ early: $(FLOW_DIR)/detail_place.def
 	@echo "test: early sign-off on the placed design"
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/detail_place.def --out $(BUILD)/signoff/early
 
-# Whole sign-off from a clean build, then the project's own checks; every check runs even after a
-# failure
+# Whole sign-off of the layout at every grade, one run after the other, then the project's own checks;
+# every check runs even after a failure
+# Never run two grades at once: a whole run takes up to 36 GB.
 OWN_CHECKS := flow-check flow-recover-bad flow-recover-limits-bad check-gray check-gray-bad check-tree \
 	check-tree-bad check-tree-gated-bad check-scan check-scan-bad check-xstate check-xstate-bad check-collision \
 	check-collision-bad check-collision-arm-bad equiv-final equiv-final-bad views-sdc-check \
 	views-sdc-check-bad sdc-gray sdc-gray-bad test-model power-table power-table-bad check-units check-units-bad
 
-signoff: flow-final
+signoff: flow-final $(DESIGN_1228)
 	@SIGNOFF=$(SIGNOFF) SIGNOFF_JOBS=$(SIGNOFF_JOBS) scripts/signoff_all.sh "$(SIGNOFF_FLAGS)" $(BUILD)/signoff \
-	  $(SIGNOFF_CONFIG) $(OWN_CHECKS)
+	  "$(GRADES:%=signoff/%.toml)" $(OWN_CHECKS)
 
 # Record the main figures in runs/signoff.csv from the checks that make them, ahead of a release run,
 # which compares with the record and may not write it
+# Each grade has rows of its own, under its configuration's name. The grades run one after the other,
+# and the second runs even when the first fails.
 RECORD_CHECKS := lock,design,bench,size,placement,routing,slack,power,sdc,constrained,exceptions,goals
-record: flow-final
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 --only $(RECORD_CHECKS) --record --out $(BUILD)/signoff/record
+record: flow-final $(DESIGN_1228)
+	@status=0; \
+	for grade in $(GRADES); do \
+	  echo "record: $$grade into $(BUILD)/signoff/record/$$grade"; \
+	  $(SIGNOFF) run signoff/$$grade.toml -j 4 --only $(RECORD_CHECKS) --record --out $(BUILD)/signoff/record/$$grade \
+	    || { echo "record: $$grade failed"; status=1; }; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/signoff $(BUILD)/equiv $(BUILD)/equiv-final $(BUILD)/equiv-bad \
