@@ -11,7 +11,9 @@ UNITS_MODULES ?= dpd_inject dpd_basis dpd_xmix dpd_lms
 UNITS_TESTS ?= workload restart resets backpressure registers swap hostrate fullscale skew closedloop realign settings \
 	lanestart
 UNITS_SEED ?= 1
-UNITS_PERIOD_NS ?= 0.94118
+# The runs take core_clk's period from the grade of UNITS_GRADE, a sign-off configuration
+UNITS_GRADE ?= $(TOP)
+UNITS_PERIOD_NS = $(call ps_to_ns,$(PERIOD_PS_$(UNITS_GRADE)))
 
 # The comparison modules follow their package and come before the binds, and the bench comes last
 UNITS_PACKAGE = tests/units/units_pkg.sv
