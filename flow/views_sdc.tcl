@@ -206,6 +206,50 @@ proc resolve::sentence {lines} {
     return [join $parts " "]
 }
 
+# Find the file and line of the statement that made a constraint
+# The body of a loop such as dict for over a variable runs without its file, and its frames count
+# lines from the start of that body, so the statement is looked up by its text from the loop's line
+# on, nearest the line that the frames add up to. Without this the reset bounds, which a dict for
+# sets, would lose their source and be left out.
+proc resolve::site {level} {
+    set statement [lindex [split [string trim [dict get [info frame $level] cmd]] \n] 0]
+    set offset 0
+    for {} {$level > 0} {incr level -1} {
+        set frame [info frame $level]
+        if {[dict exists $frame file]} {
+            set file [dict get $frame file]
+            set line [dict get $frame line]
+            if {$offset > 0} {
+                set line [find_line $file $line [expr {$line + $offset}] $statement]
+            }
+            return [list $file $line]
+        }
+        if {[dict get $frame type] ne "eval" || ![dict exists $frame line]} {
+            return {}
+        }
+        incr offset [expr {[dict get $frame line] - 1}]
+    }
+    return {}
+}
+
+proc resolve::find_line {file first guess statement} {
+    variable texts
+    if {![info exists texts($file)]} {
+        set channel [open $file]
+        set texts($file) [split [read $channel] \n]
+        close $channel
+    }
+    set best {}
+    set text $texts($file)
+    for {set index [expr {$first - 1}]} {$index < [llength $text]} {incr index} {
+        if {[string first $statement [string trim [lindex $text $index]]] == 0
+            && ($best eq "" || abs($index + 1 - $guess) < abs($best - $guess))} {
+            set best [expr {$index + 1}]
+        }
+    }
+    return [expr {$best eq "" ? $guess : $best}]
+}
+
 # Record every constraint as the SDC gives it, then apply it
 set resolve::commands {
     create_clock create_generated_clock set_clock_uncertainty set_clock_latency set_clock_transition
@@ -218,11 +262,7 @@ set resolve::commands {
 foreach command $resolve::commands {
     rename ::$command ::resolve::real_$command
     proc ::$command {args} [format {
-        set frame [info frame -1]
-        set site {}
-        if {[dict exists $frame file]} {
-            set site [list [dict get $frame file] [dict get $frame line]]
-        }
+        set site [::resolve::site [expr {[info frame] - 1}]]
         lappend ::resolve::calls [list %1$s $args $site]
         # Build the call with linsert, since the timer parses this line's text as a list to find the SDC line
         uplevel 1 [linsert $args 0 ::resolve::real_%1$s]
