@@ -62,6 +62,15 @@ def worst_by_group(path, scale):
     return worst, negative
 
 
+def endpoint_total(path, delay):
+    """The sum of negative slacks of every endpoint in sign-off's table of one mode and corner, in ps."""
+    rows = [line.split("\t") for line in Path(path).read_text().splitlines() if line.startswith("slack\t")]
+    slacks = [float(row[4]) * 1000.0 for row in rows if len(row) >= 5 and row[1] == delay]
+    if not slacks:
+        raise ValueError(f"{path} lists no {delay} slack of an endpoint")
+    return sum(min(0.0, slack) for slack in slacks)
+
+
 def run_session(options, libs, work):
     log_path = work / "sta.log"
     report = work / f"{options.check}.rpt"
@@ -130,9 +139,17 @@ def main():
 
     figures = dict(line.split()[:2] for line in lines if line.startswith(("READBACK-WNS", "READBACK-TNS")))
     if report.is_file() and figures:
-        # Sign-off's report shows five endpoints a group, so its TNS is exact only where fewer fail.
+        # Sign-off's report shows five endpoints a group, so its TNS is exact only where fewer fail. The
+        # table beside it lists every endpoint's slack, and gives the TNS where more fail.
         here, _ = worst_by_group(report, 1.0)
         there, tns_there = worst_by_group(reference, 1000.0)
+        table = reference.parent / "sta.tsv"
+        if table.is_file():
+            try:
+                tns_there = endpoint_total(table, "max" if options.check == "setup" else "min")
+                print(f"readback: sign-off's TNS from every endpoint in {table}")
+            except (OSError, ValueError) as error:
+                faults.append(f"sign-off's table of endpoints could not be read: {error}")
         wns_there = min(there.values())
         rows = [("WNS", float(figures["READBACK-WNS"]), wns_there),
                 ("TNS", float(figures["READBACK-TNS"]), tns_there)]
