@@ -2,6 +2,7 @@
 source [file dirname [info script]]/settings.tcl
 
 set top $layout::flow(top)
+set stem [flow_env VIEWS_STEM $top]
 set models [flow_env VIEWS_MODELS ""]
 set table [flow_env VIEWS_TABLE build/views/timing_check.txt]
 if {[llength $models] < 2} {
@@ -121,4 +122,4 @@ if {[llength $faults] > 0} {
     flow_fail "[llength $faults] outputs out of corner order, such as [join [lrange $faults 0 2] {; }]"
 }
 
-puts "VIEWS-DONE readback"
+puts "VIEWS-DONE readback_$stem"

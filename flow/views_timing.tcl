@@ -3,6 +3,7 @@ source [file dirname [info script]]/settings.tcl
 
 set views [flow_env VIEWS_DIR build/views]
 set top $layout::flow(top)
+set stem [flow_env VIEWS_STEM $top]
 set corner [flow_env VIEWS_CORNER ""]
 
 # Pick the corner's libraries
@@ -39,7 +40,7 @@ if {[regexp -line {^\s*set_driving_cell} $constraints]} {
     flow_fail "$layout::flow(sdc) sets a driving cell"
 }
 set ::clock_tree_built 1
-flow_read_sdc $views/logs/timing_$corner.sdc.log
+flow_read_sdc $views/logs/timing_${stem}_$corner.sdc.log
 set_propagated_clock [all_clocks]
 
 # Report the worst slack
@@ -59,7 +60,7 @@ foreach delay {max min} check {setup hold} {
 }
 
 # Write the model
-write_timing_model -scene $corner -library_name ${top}_$corner -cell_name $top $views/${top}_$corner.lib
-puts "VIEWS-LIB ${top}_$corner.lib written"
+write_timing_model -scene $corner -library_name ${stem}_$corner -cell_name $top $views/${stem}_$corner.lib
+puts "VIEWS-LIB ${stem}_$corner.lib written with core_clk at [format %.2f [get_property [get_clocks core_clk] period]] ps"
 
-puts "VIEWS-DONE timing_$corner"
+puts "VIEWS-DONE timing_${stem}_$corner"

@@ -7,14 +7,22 @@ PYTHON ?= python3
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_LAYOUT ?= $(FLOW_DIR)/final.odb
 VIEWS_TIMING_SDC ?= $(VIEWS_DIR)/$(TOP).timing.sdc
-VIEWS_MODES ?= func shift
 
 # Timing corners, slow to fast
 VIEWS_CORNERS ?= ss tt ff
 
-VIEWS_LIBS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+# Clock grades, each named as its sign-off configuration
+# The functional constraints and the timing models depend on core_clk's period, so each grade has its
+# own, with the grade's name as their stem (keflavik_dpd_1228.func.ss.sdc, keflavik_dpd_1228_ss.lib).
+# Shift mode does not read the period, and its files keep the block's name (keflavik_dpd.shift.ss.sdc).
+VIEWS_GRADES ?= $(GRADES)
+views_stem = $(if $(filter shift,$(2)),$(TOP),$(1))
+
+VIEWS_LIBS := $(foreach grade,$(VIEWS_GRADES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(grade)_$(corner).lib))
 VIEWS_SPEFS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
-VIEWS_SDCS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP).$(mode).$(corner).sdc))
+VIEWS_SDCS := $(foreach grade,$(VIEWS_GRADES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(grade).func.$(corner).sdc)) \
+	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP).shift.$(corner).sdc)
+VIEWS_CHECKS := $(foreach grade,$(VIEWS_GRADES),$(VIEWS_DIR)/$(grade).timing_check.txt)
 VIEWS := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_SPEFS) $(VIEWS_LIBS) \
 	$(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).pg.v $(VIEWS_SDCS)
 VIEWS_SESSION = VIEWS_DIR=$(VIEWS_DIR) VIEWS_LAYOUT=$(VIEWS_LAYOUT) VIEWS_SDC=$(VIEWS_TIMING_SDC) \
@@ -22,16 +30,17 @@ VIEWS_SESSION = VIEWS_DIR=$(VIEWS_DIR) VIEWS_LAYOUT=$(VIEWS_LAYOUT) VIEWS_SDC=$(
 
 .PHONY: views views-check-bad views-clean views-sdc-check views-sdc-check-bad views-tables
 
-views: $(VIEWS) $(VIEWS_DIR)/$(TOP).lef.check.log $(VIEWS_DIR)/timing_check.txt views-check-bad
+views: $(VIEWS) $(VIEWS_DIR)/$(TOP).lef.check.log $(VIEWS_CHECKS) views-check-bad
 	@echo "views: all views in $(VIEWS_DIR)"
 
 $(VIEWS_DIR)/logs:
 	@mkdir -p $@
 
-# A view is made again only when the content of one of its inputs changed, as in the flow
+# A view is made again only when the content of one of its inputs changed, as in the flow, or when
+# core_clk's period (the fourth argument) changed for a view that reads it
 define views_key
 $(1): $(2) FORCE | $(VIEWS_DIR)/logs
-	@{ sha256sum $(2); $(call flow_settings,$(3)) | sha256sum; } > $$@.new
+	@{ sha256sum $(2); $(call flow_settings,$(3)) | sha256sum; $(if $(4),echo "CORE_CLK_PERIOD_PS $(4)";) } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
@@ -91,22 +100,29 @@ $(VIEWS_TIMING_SDC): constraints/func.sdc | $(VIEWS_DIR)/logs
 	@echo "views: $$(( $$(wc -l < $<) - $$(wc -l < $@.new) )) lines dropped"
 	@mv $@.new $@
 
-# Timing models, one session a corner
-$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_key,$(VIEWS_DIR)/timing_$(corner).key,\
-	flow/views_timing.tcl $(VIEWS_LAYOUT) $(VIEWS_DIR)/$(TOP)_$(corner).spef $(VIEWS_TIMING_SDC))))
+# Timing models, one session a grade and corner
+# A model's minimum period of core_clk takes in the grade's setup uncertainty, 3% of the period, so
+# every grade gets models of its own.
+define views_timing
+$(eval $(call views_key,$(VIEWS_DIR)/timing_$(1)_$(2).key,\
+	flow/views_timing.tcl $(VIEWS_LAYOUT) $(VIEWS_DIR)/$(TOP)_$(2).spef $(VIEWS_TIMING_SDC),,$(PERIOD_PS_$(1))))
 
-$(VIEWS_LIBS): $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/timing_%.key
-	$(call views_run,timing_$*,flow/views_timing.tcl,$(VIEWS_SESSION) VIEWS_CORNER=$*,$@)
+$(VIEWS_DIR)/$(1)_$(2).lib: $(VIEWS_DIR)/timing_$(1)_$(2).key
+	$$(call views_run,timing_$(1)_$(2),flow/views_timing.tcl,$$(VIEWS_SESSION) VIEWS_STEM=$(1) VIEWS_CORNER=$(2) \
+	  CORE_CLK_PERIOD_PS=$(PERIOD_PS_$(1)),$$@)
+endef
+$(foreach grade,$(VIEWS_GRADES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_timing,$(grade),$(corner)))))
 
-# Run the corners one after another, so that the views take one session's memory at a time
+# Run the models one after another, so that the views take one session's memory at a time
 views_order = $(if $(word 2,$(1)),$(eval $(word 2,$(1)): | $(word 1,$(1)))$(call views_order,$(wordlist 2,$(words $(1)),$(1))))
 $(call views_order,$(VIEWS_LIBS))
 
-# Read the models back and compare the corners' clock-to-output
-VIEWS_MODELS = $(join $(addsuffix :,$(VIEWS_CORNERS)),$(VIEWS_LIBS))
+# Read each grade's models back and compare the corners' clock-to-output
+views_models = $(join $(addsuffix :,$(VIEWS_CORNERS)),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(1)_$(corner).lib))
 
-$(VIEWS_DIR)/timing_check.txt: $(VIEWS_LIBS) flow/views_readback.tcl
-	$(call views_run,readback,flow/views_readback.tcl,VIEWS_MODELS="$(VIEWS_MODELS)" VIEWS_TABLE=$@,$@)
+$(VIEWS_CHECKS): $(VIEWS_DIR)/%.timing_check.txt: $(VIEWS_LIBS) flow/views_readback.tcl
+	$(call views_run,readback_$*,flow/views_readback.tcl,VIEWS_STEM=$* VIEWS_MODELS="$(call views_models,$*)" \
+	  VIEWS_TABLE=$@,$@)
 
 # Stream and the netlist with supplies, as they are
 $(FLOW_DIR)/$(TOP).pg.v: $(FLOW_DIR)/final.odb ;
@@ -117,23 +133,30 @@ $(VIEWS_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
 $(VIEWS_DIR)/$(TOP).pg.v: $(FLOW_DIR)/$(TOP).pg.v
 	@$(views_copy)
 
-# Resolved constraints of each mode and corner, read behind the clock tree on the final netlist and
-# its parasitics, with the stem MODE.CORNER (func.ss)
+# Resolved constraints of each grade, mode and corner, read behind the clock tree on the final netlist
+# and its parasitics, with the stem STEM.MODE.CORNER (keflavik_dpd_1228.func.ss)
 # They are resolved by OpenROAD, whose clock arrivals pick the same reference registers as sign-off.
 # The layout tool's arrivals picked other registers near the mean on the release 1.0 layout, whose
 # late latency differed by up to 1.4 ps at TT.
-$(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_key,$(VIEWS_DIR)/sdc_$(mode).$(corner).key,\
-	flow/views_sdc.tcl scripts/icg_liberty.py $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_$(corner).spef constraints/$(mode).sdc))))
+# $(call views_sdc,STEM,MODE,CORNER[,PERIOD_PS])
+define views_sdc
+$(eval $(call views_key,$(VIEWS_DIR)/sdc_$(1).$(2).$(3).key,flow/views_sdc.tcl scripts/icg_liberty.py $(VIEWS_DIR)/$(TOP).v \
+	$(VIEWS_DIR)/$(TOP)_$(3).spef constraints/$(2).sdc,,$(4)))
 
-$(VIEWS_SDCS): $(VIEWS_DIR)/$(TOP).%.sdc: $(VIEWS_DIR)/sdc_%.key
-	$(call views_run,sdc_$(subst .,_,$*),flow/views_sdc.tcl,$(VIEWS_SESSION) VIEWS_MODE=$(basename $*) \
-	  VIEWS_CORNER=$(patsubst .%,%,$(suffix $*)) PYTHON=$(PYTHON),$@,$(VIEWS_OPENROAD))
+$(VIEWS_DIR)/$(1).$(2).$(3).sdc: $(VIEWS_DIR)/sdc_$(1).$(2).$(3).key
+	$$(call views_run,sdc_$(1)_$(2)_$(3),flow/views_sdc.tcl,$$(VIEWS_SESSION) VIEWS_STEM=$(1) VIEWS_MODE=$(2) \
+	  VIEWS_CORNER=$(3) PYTHON=$$(PYTHON) $(if $(4),CORE_CLK_PERIOD_PS=$(4)),$$@,$$(VIEWS_OPENROAD))
 
-$(VIEWS_DIR)/$(TOP).%.exceptions.tsv: $(VIEWS_DIR)/$(TOP).%.sdc ;
+$(VIEWS_DIR)/$(1).$(2).$(3).exceptions.tsv: $(VIEWS_DIR)/$(1).$(2).$(3).sdc ;
+endef
+$(foreach grade,$(VIEWS_GRADES),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_sdc,$(grade),func,$(corner),$(PERIOD_PS_$(grade))))))
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_sdc,$(TOP),shift,$(corner))))
 
 # Read each resolved SDC back in a plain timing session with the views' netlist and the corner's
 # parasitics, setup at SS and TT and hold at TT and FF, and compare with sign-off's figures
-VIEWS_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
+# Each grade is compared with its own sign-off run, its functional mode with its own files and shift
+# mode with the files that the grades share.
+VIEWS_SIGNOFF_DIR ?= $(BUILD)/signoff
 VIEWS_READBACK_DIR ?= $(VIEWS_DIR)/readback
 VIEWS_READBACK_TOLERANCE ?= 0.5
 VIEWS_READBACK_LIBS_SS ?= $(SLOW_LIBS)
@@ -142,74 +165,89 @@ VIEWS_READBACK_LIBS_FF ?= $(subst _SS_,_FF_,$(SLOW_LIBS))
 VIEWS_READBACK_SPEF_SS ?= $(VIEWS_DIR)/$(TOP)_ss.spef
 VIEWS_READBACK_SPEF_TT ?= $(VIEWS_DIR)/$(TOP)_tt.spef
 VIEWS_READBACK_SPEF_FF ?= $(VIEWS_DIR)/$(TOP)_ff.spef
-VIEWS_READBACK_CASES := $(foreach mode,$(VIEWS_MODES),$(mode):setup:SS $(mode):setup:TT $(mode):hold:TT $(mode):hold:FF)
+VIEWS_READBACK_CASES := $(foreach mode,func shift,$(mode):setup:SS $(mode):setup:TT $(mode):hold:TT $(mode):hold:FF)
 
 # The kit's clock gates are read from copies without the enable condition on CLK->GCLK, which with
 # scan_en held at 1 would stop every rising edge at the gate. Sign-off times through them.
 VIEWS_READBACK_LIBERTY ?= $(VIEWS_DIR)/liberty
 
-# $(call views_readback,SDC,MODE,CHECK,CORNER,WORK) times one mode and check at one corner
+# $(call views_readback,SDC,MODE,CHECK,CORNER,WORK,GRADE) times one mode and check at one corner
 views_readback = $(PYTHON) scripts/sdc_readback.py --sdc $(1) --mode $(2) --check $(3) --corner $(4) \
 	--libs $(VIEWS_READBACK_LIBS_$(4)) --netlist $(VIEWS_DIR)/$(TOP).v --spef $(VIEWS_READBACK_SPEF_$(4)) \
-	--signoff $(VIEWS_SIGNOFF)/timing --top $(TOP) --tolerance $(VIEWS_READBACK_TOLERANCE) --work $(5) \
+	--signoff $(VIEWS_SIGNOFF_DIR)/$(6)/timing --top $(TOP) --tolerance $(VIEWS_READBACK_TOLERANCE) --work $(5) \
 	--icg-liberty $(VIEWS_READBACK_LIBERTY) --threads $(THREADS)
 
 # Each case reads the resolved file of its own corner
 lowercase = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
-views_readback_case = $(call views_readback,$(VIEWS_DIR)/$(TOP).$(word 1,$(1)).$(call lowercase,$(word 3,$(1))).sdc,$(word 1,$(1)),$(word 2,$(1)),$(word 3,$(1)),$(VIEWS_READBACK_DIR)/$(word 1,$(1))_$(word 2,$(1))_$(word 3,$(1)))
-
-views-sdc-check: $(VIEWS_SDCS) $(VIEWS_DIR)/$(TOP).v $(VIEWS_SPEFS) scripts/sdc_readback.py scripts/sdc_readback.tcl \
-		scripts/icg_liberty.py
-	@status=0; \
-	$(foreach case,$(VIEWS_READBACK_CASES),$(call views_readback_case,$(subst :, ,$(case))) || status=1; ) \
-	if [ $$status -ne 0 ]; then echo "views: a resolved SDC disagrees with sign-off"; exit 1; fi
-	@echo "views: the resolved SDCs agree with sign-off within $(VIEWS_READBACK_TOLERANCE) ps in $(words $(VIEWS_READBACK_CASES)) cases"
+views_readback_case = echo "views: $(1), $(2) $(3) at $(4) against $(VIEWS_SIGNOFF_DIR)/$(1)"; \
+	$(call views_readback,$(VIEWS_DIR)/$(call views_stem,$(1),$(2)).$(2).$(call lowercase,$(4)).sdc,$(2),$(3),$(4),$(VIEWS_READBACK_DIR)/$(1)/$(2)_$(3)_$(4),$(1))
+views_readback_words = $(call views_readback_case,$(1),$(word 1,$(2)),$(word 2,$(2)),$(word 3,$(2)))
 
 # The read-back must fail on a resolved SDC that lost the core reset's bound, whose slack then moves,
 # and on one that names a pin the netlist lacks. The clock gates' copy must fail on a file that is
 # already a copy.
-VIEWS_BAD_SDC_DIR = $(VIEWS_READBACK_DIR)/bad
 VIEWS_BAD_GATES = $(VIEWS_READBACK_LIBERTY)/$(patsubst %.gz,%,$(notdir $(firstword $(foreach lib,$(VIEWS_READBACK_LIBS_SS),$(if $(findstring _SEQ_,$(lib)),$(lib))))))
 
-views-sdc-check-bad: $(VIEWS_DIR)/$(TOP).func.ss.sdc $(VIEWS_DIR)/$(TOP).v $(VIEWS_SPEFS) scripts/sdc_readback.py \
+define views_sdc_check
+.PHONY: views-sdc-check-$(1) views-sdc-check-bad-$(1)
+
+views-sdc-check-$(1): $(filter $(VIEWS_DIR)/$(1).% $(VIEWS_DIR)/$(TOP).shift.%,$(VIEWS_SDCS)) $(VIEWS_DIR)/$(TOP).v $(VIEWS_SPEFS) \
+		scripts/sdc_readback.py scripts/sdc_readback.tcl scripts/icg_liberty.py
+	@status=0; \
+	$(foreach case,$(VIEWS_READBACK_CASES),$(call views_readback_words,$(1),$(subst :, ,$(case))) || status=1; ) \
+	if [ $$$$status -ne 0 ]; then echo "views: a resolved SDC of $(1) disagrees with sign-off"; exit 1; fi
+	@echo "views: the resolved SDCs of $(1) agree with sign-off within $(VIEWS_READBACK_TOLERANCE) ps in $(words $(VIEWS_READBACK_CASES)) cases"
+
+views-sdc-check-bad-$(1): $(VIEWS_DIR)/$(1).func.ss.sdc $(VIEWS_DIR)/$(TOP).v $(VIEWS_SPEFS) scripts/sdc_readback.py \
 		scripts/sdc_readback.tcl scripts/icg_liberty.py
-	@mkdir -p $(VIEWS_BAD_SDC_DIR)
-	@echo "views: a resolved SDC without the core reset's set_max_delay must fail the read-back"
-	@grep -v -E '^set_max_delay .* -from \[get_ports core_rst_n\]' $< > $(VIEWS_BAD_SDC_DIR)/missing.sdc
-	@test $$(( $$(wc -l < $<) - $$(wc -l < $(VIEWS_BAD_SDC_DIR)/missing.sdc) )) -eq 1 \
-	  || { echo "views: $< has no single bound on core_rst_n to take out"; exit 1; }
-	@$(call views_readback,$(VIEWS_BAD_SDC_DIR)/missing.sdc,func,setup,SS,$(VIEWS_BAD_SDC_DIR)/missing) \
-	  > $(VIEWS_BAD_SDC_DIR)/missing.log 2>&1; status=$$?; \
-	  cat $(VIEWS_BAD_SDC_DIR)/missing.log; \
-	  if [ $$status -eq 0 ]; then echo "views: the SDC without the bound passed"; exit 1; fi; \
-	  grep -q 'group path delay: .* DIFFERS' $(VIEWS_BAD_SDC_DIR)/missing.log \
+	@mkdir -p $(VIEWS_READBACK_DIR)/$(1)/bad
+	@echo "views: $(1)'s resolved SDC without the core reset's set_max_delay must fail the read-back"
+	@grep -v -E '^set_max_delay .* -from \[get_ports core_rst_n\]' $$< > $(VIEWS_READBACK_DIR)/$(1)/bad/missing.sdc
+	@test $$$$(( $$$$(wc -l < $$<) - $$$$(wc -l < $(VIEWS_READBACK_DIR)/$(1)/bad/missing.sdc) )) -eq 1 \
+	  || { echo "views: $$< has no single bound on core_rst_n to take out"; exit 1; }
+	@$(call views_readback,$(VIEWS_READBACK_DIR)/$(1)/bad/missing.sdc,func,setup,SS,$(VIEWS_READBACK_DIR)/$(1)/bad/missing,$(1)) \
+	  > $(VIEWS_READBACK_DIR)/$(1)/bad/missing.log 2>&1; status=$$$$?; \
+	  cat $(VIEWS_READBACK_DIR)/$(1)/bad/missing.log; \
+	  if [ $$$$status -eq 0 ]; then echo "views: the SDC without the bound passed"; exit 1; fi; \
+	  grep -q 'group path delay: .* DIFFERS' $(VIEWS_READBACK_DIR)/$(1)/bad/missing.log \
 	    || { echo "views: the SDC without the bound did not fail on the bounded paths' slack"; exit 1; }
 	@echo "views: the SDC without the bound failed as expected"
-	@echo "views: a resolved SDC that names a missing pin must fail the read-back"
-	@{ cat $<; echo 'set_false_path -hold -to [get_pins {u_missing.sync_stage1/D}]'; } > $(VIEWS_BAD_SDC_DIR)/unknown.sdc
-	@$(call views_readback,$(VIEWS_BAD_SDC_DIR)/unknown.sdc,func,setup,SS,$(VIEWS_BAD_SDC_DIR)/unknown) \
-	  > $(VIEWS_BAD_SDC_DIR)/unknown.log 2>&1; status=$$?; \
-	  cat $(VIEWS_BAD_SDC_DIR)/unknown.log; \
-	  if [ $$status -eq 0 ]; then echo "views: the SDC with a missing pin passed"; exit 1; fi; \
-	  grep -q 'message from the netlist, parasitics or constraints: .*u_missing' $(VIEWS_BAD_SDC_DIR)/unknown.log \
+	@echo "views: $(1)'s resolved SDC that names a missing pin must fail the read-back"
+	@{ cat $$<; echo 'set_false_path -hold -to [get_pins {u_missing.sync_stage1/D}]'; } \
+	  > $(VIEWS_READBACK_DIR)/$(1)/bad/unknown.sdc
+	@$(call views_readback,$(VIEWS_READBACK_DIR)/$(1)/bad/unknown.sdc,func,setup,SS,$(VIEWS_READBACK_DIR)/$(1)/bad/unknown,$(1)) \
+	  > $(VIEWS_READBACK_DIR)/$(1)/bad/unknown.log 2>&1; status=$$$$?; \
+	  cat $(VIEWS_READBACK_DIR)/$(1)/bad/unknown.log; \
+	  if [ $$$$status -eq 0 ]; then echo "views: the SDC with a missing pin passed"; exit 1; fi; \
+	  grep -q 'message from the netlist, parasitics or constraints: .*u_missing' $(VIEWS_READBACK_DIR)/$(1)/bad/unknown.log \
 	    || { echo "views: the SDC with a missing pin did not fail on its warning"; exit 1; }
 	@echo "views: the SDC with a missing pin failed as expected"
+endef
+$(foreach grade,$(VIEWS_GRADES),$(eval $(call views_sdc_check,$(grade))))
+
+views-sdc-check: $(VIEWS_GRADES:%=views-sdc-check-%)
+	@echo "views: the resolved SDCs of $(VIEWS_GRADES) agree with their sign-off runs"
+
+views-sdc-check-bad: $(VIEWS_GRADES:%=views-sdc-check-bad-%)
+	@mkdir -p $(VIEWS_READBACK_DIR)/bad
 	@echo "views: a clock gate's Liberty without the enable condition must fail the copy"
-	@$(PYTHON) scripts/icg_liberty.py --out $(VIEWS_BAD_SDC_DIR)/liberty $(VIEWS_BAD_GATES) \
-	  > $(VIEWS_BAD_SDC_DIR)/liberty.log 2>&1; status=$$?; \
-	  cat $(VIEWS_BAD_SDC_DIR)/liberty.log; \
+	@$(PYTHON) scripts/icg_liberty.py --out $(VIEWS_READBACK_DIR)/bad/liberty $(VIEWS_BAD_GATES) \
+	  > $(VIEWS_READBACK_DIR)/bad/liberty.log 2>&1; status=$$?; \
+	  cat $(VIEWS_READBACK_DIR)/bad/liberty.log; \
 	  if [ $$status -eq 0 ]; then echo "views: the copy of a copy passed"; exit 1; fi; \
-	  grep -q '0 conditioned CLK->GCLK arcs' $(VIEWS_BAD_SDC_DIR)/liberty.log \
+	  grep -q '0 conditioned CLK->GCLK arcs' $(VIEWS_READBACK_DIR)/bad/liberty.log \
 	    || { echo "views: the copy of a copy did not fail on its clock gates"; exit 1; }
 	@echo "views: the copy of a copy failed as expected"
 
-# Each check must fail on a bad view: an M7 obstruction across the die, and a fast model
-# that is the slow one under another name.
+# Each check must fail on a bad view: an M7 obstruction across the die, and a fast model of the
+# layout's grade that is the slow one under another name.
 views_block_m7 = /^ *SIZE / { width = $$2; height = $$4 } { print } /^ *OBS *$$/ { print "    LAYER M7 ;"; \
 	print "      RECT 0 0 " width " " height " ;"; blocked = 1 } END { exit !blocked }
 
-VIEWS_BAD_FAST = $(VIEWS_DIR)/bad/$(TOP)_$(lastword $(VIEWS_CORNERS)).lib
-VIEWS_BAD_MODELS = $(filter-out $(lastword $(VIEWS_MODELS)),$(VIEWS_MODELS)) $(lastword $(VIEWS_CORNERS)):$(VIEWS_BAD_FAST)
+VIEWS_BAD_GRADE = $(firstword $(VIEWS_GRADES))
+VIEWS_BAD_FAST = $(VIEWS_DIR)/bad/$(VIEWS_BAD_GRADE)_$(lastword $(VIEWS_CORNERS)).lib
+VIEWS_BAD_MODELS = $(filter-out $(lastword $(call views_models,$(VIEWS_BAD_GRADE))),$(call views_models,$(VIEWS_BAD_GRADE))) \
+	$(lastword $(VIEWS_CORNERS)):$(VIEWS_BAD_FAST)
 
 views-check-bad: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_LIBS) scripts/check_abstract.py flow/views_readback.tcl
 	@mkdir -p $(VIEWS_DIR)/bad/logs
@@ -224,9 +262,9 @@ views-check-bad: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_LIBS) scripts/check_abstract.py
 	    || { echo "views: the bad abstract did not fail on its M7 bands"; exit 1; }
 	@echo "views: the bad abstract failed as expected"
 	@echo "views: a fast model no faster than the slow one must fail the read-back"
-	@sed 's/^library ($(TOP)_$(firstword $(VIEWS_CORNERS)))/library ($(TOP)_$(lastword $(VIEWS_CORNERS)))/' \
-	  $(firstword $(VIEWS_LIBS)) > $(VIEWS_BAD_FAST)
-	@VIEWS_MODELS="$(VIEWS_BAD_MODELS)" VIEWS_TABLE=$(VIEWS_DIR)/bad/timing_check.txt $(PNR) flow/views_readback.tcl \
+	@sed 's/^library ($(VIEWS_BAD_GRADE)_$(firstword $(VIEWS_CORNERS)))/library ($(VIEWS_BAD_GRADE)_$(lastword $(VIEWS_CORNERS)))/' \
+	  $(VIEWS_DIR)/$(VIEWS_BAD_GRADE)_$(firstword $(VIEWS_CORNERS)).lib > $(VIEWS_BAD_FAST)
+	@VIEWS_STEM=$(VIEWS_BAD_GRADE) VIEWS_MODELS="$(VIEWS_BAD_MODELS)" VIEWS_TABLE=$(VIEWS_DIR)/bad/timing_check.txt $(PNR) flow/views_readback.tcl \
 	  > $(VIEWS_DIR)/bad/logs/readback.log 2>&1; status=$$?; \
 	  grep -E '^(VIEWS|FLOW)-' $(VIEWS_DIR)/bad/logs/readback.log; \
 	  if [ $$status -eq 0 ]; then echo "views: the bad models passed"; exit 1; fi; \
@@ -239,8 +277,10 @@ views-clean:
 
 # Regenerate the pin and exception tables of the integration notes from the views
 # VIEWS_RUN names the run whose layout the views come from, as the notes cite it.
-# Every corner's file of a mode lists the same exceptions, so the first corner's serve.
+# Every corner's file of a mode lists the same exceptions, so the first corner's serve. The reset
+# bounds follow core_clk's period, and the notes give those of VIEWS_TABLES_GRADE.
+VIEWS_TABLES_GRADE ?= $(TOP)
 views-tables: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_SDCS) scripts/integration_tables.py
 	@test -n "$(VIEWS_RUN)" || { echo "views: name the layout's run, as in VIEWS_RUN=\"run 7\""; exit 1; }
 	@$(PYTHON) scripts/integration_tables.py --lef $(VIEWS_DIR)/$(TOP).lef --run "$(VIEWS_RUN)" \
-	  --exceptions $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(TOP).$(mode).$(firstword $(VIEWS_CORNERS)).exceptions.tsv)
+	  --exceptions $(foreach mode,func shift,$(VIEWS_DIR)/$(call views_stem,$(VIEWS_TABLES_GRADE),$(mode)).$(mode).$(firstword $(VIEWS_CORNERS)).exceptions.tsv)
