@@ -81,10 +81,13 @@ check-tree-gated-bad: $(CHECKS_SPEF)
 	@echo "checks: the clock tree report failed as expected"
 
 # Worst setup endpoints at SS and hold endpoints at FF in both modes, as an excerpt for the run record
-# Each table's worst slack must equal that of sign-off's report on the same layout.
-CHECKS_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
-CHECKS_PATHS = $(PYTHON) scripts/worst_paths.py $(CHECKS_INPUTS) --shift-sdc constraints/shift.sdc \
-	--work $(CHECKS_DIR)/paths
+# Each table's worst slack must equal that of sign-off's report on the same layout, so the functional
+# constraints are read at the period of the grade whose sign-off run is compared (CHECKS_GRADE).
+CHECKS_GRADE ?= $(TOP)
+CHECKS_SIGNOFF_DIR ?= $(BUILD)/signoff
+CHECKS_SIGNOFF = $(CHECKS_SIGNOFF_DIR)/$(CHECKS_GRADE)
+CHECKS_PATHS = CORE_CLK_PERIOD_PS=$(PERIOD_PS_$(CHECKS_GRADE)) $(PYTHON) scripts/worst_paths.py $(CHECKS_INPUTS) \
+	--shift-sdc constraints/shift.sdc --work $(CHECKS_DIR)/paths/$(CHECKS_GRADE)
 
 report-paths: $(CHECKS_SPEF)
 	@$(CHECKS_PATHS) --signoff $(CHECKS_SIGNOFF)/timing --report $(CHECKS_DIR)/worst_paths.rst
@@ -110,29 +113,42 @@ report-paths-bad: $(CHECKS_SPEF)
 	    echo "checks: the worst path report failed on more than the func hold slack"; exit 1; fi
 	@echo "checks: the worst path report failed as expected"
 
-# Power by unit and class at SS, from the power check of the whole sign-off
-# make power-table POWER_TABLE=runs/power_table.rst renews the committed table.
-POWER_TABLE ?= $(CHECKS_DIR)/power_table.rst
-POWER_CHECK = $(CHECKS_SIGNOFF)/power
-POWER_INPUTS = --activity $(CHECKS_SIGNOFF)/activity/activity.tcl --netlist $(CHECKS_SIGNOFF)/layout/final.v \
-	--report-json $(CHECKS_SIGNOFF)/report.json --config $(SIGNOFF_CONFIG)
+# Power by unit and class at SS, from the power check of each grade's whole sign-off
+# The workload runs at the period of the grade's design file, so every grade has its own table
+# (POWER_TABLE_keflavik_dpd_1228). make power-table-keflavik_dpd POWER_TABLE_keflavik_dpd=runs/power_table.rst
+# renews the committed table.
+power_check = $(CHECKS_SIGNOFF_DIR)/$(1)/power
+power_inputs = --activity $(CHECKS_SIGNOFF_DIR)/$(1)/activity/activity.tcl --netlist $(CHECKS_SIGNOFF_DIR)/$(1)/layout/final.v \
+	--report-json $(CHECKS_SIGNOFF_DIR)/$(1)/report.json --config signoff/$(1).toml
+
+define power_table
+POWER_TABLE_$(1) ?= $(CHECKS_DIR)/$(1).power_table.rst
+
+.PHONY: power-table-$(1) power-table-bad-$(1)
+
+power-table-$(1):
+	@mkdir -p $$(dir $$(POWER_TABLE_$(1)))
+	@echo "power: table of $(1) from $(call power_check,$(1))"
+	@$(PYTHON) scripts/power_table.py $(call power_check,$(1)) $(call power_inputs,$(1)) --output $$(POWER_TABLE_$(1))
+
+# The table must fail on a line of instances.tsv that it cannot read.
+power-table-bad-$(1):
+	@echo "checks: the power table of $(1) must fail on a line of instances.tsv that it cannot read"
+	@rm -rf $(CHECKS_DIR)/bad/power/$(1) && mkdir -p $(CHECKS_DIR)/bad/power/$(1)
+	@cp $(addprefix $(call power_check,$(1))/,instances.tsv clocks.log power.tcl) $(CHECKS_DIR)/bad/power/$(1)/
+	@printf 'u_basis0.extra\tINVx1_ASAP7_75t_R\t1e-6\n' >> $(CHECKS_DIR)/bad/power/$(1)/instances.tsv
+	@$(PYTHON) scripts/power_table.py $(CHECKS_DIR)/bad/power/$(1) $(call power_inputs,$(1)) \
+	  --output $(CHECKS_DIR)/bad/power/$(1).power_table.rst > $(CHECKS_DIR)/bad/power/$(1).log 2>&1; status=$$$$?; \
+	  cat $(CHECKS_DIR)/bad/power/$(1).log; \
+	  if [ $$$$status -ne 1 ]; then echo "checks: the power table ended with status $$$$status, not 1"; exit 1; fi; \
+	  grep -q "^power: FAIL .*instances.tsv line [0-9]*: expected 6 fields" $(CHECKS_DIR)/bad/power/$(1).log \
+	    || { echo "checks: the power table did not fail on the extra line"; exit 1; }
+	@echo "checks: the power table of $(1) failed as expected"
+endef
+$(foreach grade,$(GRADES),$(eval $(call power_table,$(grade))))
 
 .PHONY: power-table power-table-bad
 
-power-table:
-	@mkdir -p $(dir $(POWER_TABLE))
-	@$(PYTHON) scripts/power_table.py $(POWER_CHECK) $(POWER_INPUTS) --output $(POWER_TABLE)
+power-table: $(GRADES:%=power-table-%)
 
-# The table must fail on a line of instances.tsv that it cannot read.
-power-table-bad:
-	@echo "checks: the power table must fail on a line of instances.tsv that it cannot read"
-	@rm -rf $(CHECKS_DIR)/bad/power && mkdir -p $(CHECKS_DIR)/bad/power
-	@cp $(POWER_CHECK)/instances.tsv $(POWER_CHECK)/clocks.log $(POWER_CHECK)/power.tcl $(CHECKS_DIR)/bad/power/
-	@printf 'u_basis0.extra\tINVx1_ASAP7_75t_R\t1e-6\n' >> $(CHECKS_DIR)/bad/power/instances.tsv
-	@$(PYTHON) scripts/power_table.py $(CHECKS_DIR)/bad/power $(POWER_INPUTS) --output $(CHECKS_DIR)/bad/power_table.rst \
-	  > $(CHECKS_DIR)/bad/power.log 2>&1; status=$$?; \
-	  cat $(CHECKS_DIR)/bad/power.log; \
-	  if [ $$status -ne 1 ]; then echo "checks: the power table ended with status $$status, not 1"; exit 1; fi; \
-	  grep -q "^power: FAIL .*instances.tsv line [0-9]*: expected 6 fields" $(CHECKS_DIR)/bad/power.log \
-	    || { echo "checks: the power table did not fail on the extra line"; exit 1; }
-	@echo "checks: the power table failed as expected"
+power-table-bad: $(GRADES:%=power-table-bad-%)
