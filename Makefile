@@ -80,9 +80,24 @@ test-model:
 	@echo "test: reference model self-test"
 	$(PYTHON) -m pytest -q model
 
-bench:
-	@echo "test: sign-off lock, design, bench, coverage and mutants"
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/bench
+# Sign-off runs the bench at the period of its configuration's design file, so the bench runs at every
+# grade. Coverage and mutants do not depend on the period and run at the 1062.5 MHz grade alone.
+# The 1228.8 MHz bench (about 4 minutes) runs beside the other grade's mutants (13 minutes), so that
+# continuous integration takes no longer. The bench runs are small, unlike a whole sign-off.
+BENCH_DIR := $(BUILD)/signoff/bench
+BENCH_JOBS ?= 6
+bench: $(DESIGN_1228)
+	@echo "test: sign-off lock, design and bench of keflavik_dpd_1228, log in $(BENCH_DIR)/keflavik_dpd_1228.log"
+	@echo "test: sign-off lock, design, bench, coverage and mutants of $(TOP)"
+	@mkdir -p $(BENCH_DIR)
+	@$(SIGNOFF) run signoff/keflavik_dpd_1228.toml --only lock,design,bench -j $(BENCH_JOBS) --out $(BENCH_DIR)/keflavik_dpd_1228 \
+	  > $(BENCH_DIR)/keflavik_dpd_1228.log 2>&1 & faster=$$!; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(BENCH_JOBS) --out $(BENCH_DIR)/$(TOP); status=$$?; \
+	wait $$faster; faster_status=$$?; \
+	cat $(BENCH_DIR)/keflavik_dpd_1228.log; \
+	if [ $$faster_status -ne 0 ]; then echo "test: the bench of keflavik_dpd_1228 failed"; fi; \
+	if [ $$status -ne 0 ]; then echo "test: the bench, coverage or mutants of $(TOP) failed"; fi; \
+	test $$status -eq 0 -a $$faster_status -eq 0
 
 mutants:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only mutants,coverage --out $(BUILD)/signoff/mutants
@@ -90,9 +105,10 @@ mutants:
 # Placement through detailed placement, with its picture and floorplan check
 place: flow-place
 
-early: $(FLOW_DIR)/detail_place.def
-	@echo "test: early sign-off on the placed design"
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/detail_place.def --out $(BUILD)/signoff/early
+# Early sign-off at the layout's grade, whose period the placement was timed at
+early: $(FLOW_DIR)/detail_place.def $(DESIGN_1228)
+	@echo "test: early sign-off of $(LAYOUT_GRADE) on the placed design"
+	$(SIGNOFF) run signoff/$(LAYOUT_GRADE).toml --early $(FLOW_DIR)/detail_place.def --out $(BUILD)/signoff/early
 
 # Whole sign-off of the layout at every grade, one run after the other, then the project's own checks;
 # every check runs even after a failure
