@@ -1,7 +1,13 @@
 # Power of a layout stage at SS, over windows of the workload run
 
 STAGE ?= cts
-POWER_DIR = $(BUILD)/power/$(STAGE)
+
+# Clock grade, by its sign-off configuration, whose core_clk period the workload runs at and the power
+# session reads the functional constraints at; every grade has its own folder
+POWER_GRADE ?= $(TOP)
+POWER_DIR = $(BUILD)/power/$(POWER_GRADE)/$(STAGE)
+POWER_PERIOD_PS = $(PERIOD_PS_$(POWER_GRADE))
+POWER_PERIOD_NS = $(call ps_to_ns,$(POWER_PERIOD_PS))
 POWER_DEF = $(FLOW_DIR)/$(STAGE).def
 POWER_SDC ?= constraints/func.sdc
 PYTHON ?= python3
@@ -15,7 +21,6 @@ POWER_TREE_BUILT = $(if $(filter $(POWER_UNTREED),$(STAGE)),0,1)
 
 # Windows as NAME=FROM:TO, between the marks start, reset, traffic and end or a time in ns
 POWER_WINDOWS ?= whole=start:end configuration=start:traffic traffic=traffic:end
-POWER_PERIOD_NS ?= 0.94118
 POWER_SEED ?= 1
 POWER_KIT ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 # Name of the run that built the layout, such as "run 24 (commit 8e961f9)", for the report's header
@@ -27,13 +32,20 @@ stage_power = $(PYTHON) scripts/stage_power.py
 power_windows = $(POWER_DIR)/activity/windows.json
 power_window_names = $(foreach window,$(POWER_WINDOWS),$(firstword $(subst =, ,$(window))))
 power_report = --windows $(power_windows) --window $(POWER_WINDOWS) --netlist $(POWER_DIR)/netlist.v \
-	--libs $(SLOW_LIBS) --config $(SIGNOFF_CONFIG) --stage $(STAGE) --def $(POWER_DEF) \
+	--libs $(SLOW_LIBS) --config signoff/$(POWER_GRADE).toml --stage $(STAGE) --def $(POWER_DEF) \
 	--parasitics "$(if $(POWER_SPEF),the parasitics of $(POWER_SPEF),parasitics estimated from the placement)" \
 	$(if $(POWER_RUN),--run "$(POWER_RUN)")
 
-.PHONY: stage-power stage-power-bad
+.PHONY: stage-power stage-power-grades stage-power-bad
 
 stage-power: $(POWER_DIR)/stage_power.rst
+
+# The stage at every grade, one after the other
+stage-power-grades:
+	@for grade in $(GRADES); do \
+	  echo "power: $(STAGE) stage at the grade of $$grade"; \
+	  $(MAKE) --no-print-directory stage-power STAGE=$(STAGE) POWER_GRADE=$$grade || exit 1; \
+	done
 
 # Write the stage's netlist as the final stage writes its own
 # The layout is named by its absolute path, which the flow's rules don't match, so that the stage is
@@ -66,17 +78,17 @@ $(power_windows): $(POWER_DIR)/run/marks.json
 # The settings of the power session are rewritten only when they change, as those of the run are.
 $(POWER_DIR)/power.key: FORCE
 	@mkdir -p $(POWER_DIR)
-	@printf '%s\n' $(abspath $(POWER_DEF)) "$(POWER_SPEF)" $(POWER_SDC) $(POWER_TREE_BUILT) $(SLOW_LIBS) \
-	  $(power_window_names) > $@.new
+	@printf '%s\n' $(abspath $(POWER_DEF)) "$(POWER_SPEF)" $(POWER_SDC) $(POWER_PERIOD_PS) $(POWER_TREE_BUILT) \
+	  $(SLOW_LIBS) $(power_window_names) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Time the stage and report each window's power
 $(POWER_DIR)/power/session.log: $(power_windows) $(POWER_DIR)/power.key scripts/stage_power.tcl $(POWER_SDC) \
 		$(POWER_SPEF)
 	@mkdir -p $(POWER_DIR)/power
-	@echo "power: timing $(POWER_DEF) at SS, log in $@"
+	@echo "power: timing $(POWER_DEF) at SS with core_clk at $(POWER_PERIOD_PS) ps, log in $@"
 	@start=$$(date +%s); \
-	if STAGE_DEF=$(abspath $(POWER_DEF)) STAGE_SPEF="$(POWER_SPEF)" STAGE_SDC=$(POWER_SDC) \
+	if CORE_CLK_PERIOD_PS=$(POWER_PERIOD_PS) STAGE_DEF=$(abspath $(POWER_DEF)) STAGE_SPEF="$(POWER_SPEF)" STAGE_SDC=$(POWER_SDC) \
 	     STAGE_TREE_BUILT=$(POWER_TREE_BUILT) STAGE_LIBS="$(SLOW_LIBS)" STAGE_OUT=$(POWER_DIR)/power \
 	     STAGE_ACTIVITY=$(POWER_DIR)/activity STAGE_WINDOWS="$(power_window_names)" \
 	     $(LAYOUT_RUN) scripts/stage_power.tcl > $@.new 2>&1 \

@@ -319,14 +319,15 @@ def write_outputs(options, windows, wanted, results, fixed, clocks, rules, physi
                f"{'=' * len(title)}\n{title}\n{'=' * len(title)}\n\n"
                + (f"This report is from the layout of {options.run}.\n\n" if options.run else "")
                + f"The figures are those of the layout in {options.def_file} at SS (0.63 V, 100 C), with "
-               f"{options.parasitics}, in mode func with propagated clocks. The activity comes from the bench's "
+               f"{options.parasitics}, in mode func with propagated clocks and core_clk at the period of the "
+               f"configuration {Path(options.config).stem}. The activity comes from the bench's "
                f"test={windows[wanted[0]]['test']} run on the stage's own netlist, without cell delays, "
                "so glitches are not counted. The logic is every cell but the macros, whose power is shown apart: "
                "first as their Liberty views charge it, then the fixed figure that sign-off's power.macro_mw adds "
                f"({mw(fixed_total)} mW). The {len(physical):,} fill, decap and tap cells draw nothing.\n")
     power_table.write_report(options.output, heading, sections)
-    figures = {"stage": options.stage, "def": options.def_file, "parasitics": options.parasitics,
-               "macro_fixed_mw": fixed_total * 1e3, "windows": {}}
+    figures = {"stage": options.stage, "config": Path(options.config).stem, "def": options.def_file,
+               "parasitics": options.parasitics, "macro_fixed_mw": fixed_total * 1e3, "windows": {}}
     for name in wanted:
         by_class = results[name]["classes"]
         figures["windows"][name] = {
