@@ -61,6 +61,8 @@ include mk/model.mk
 include mk/sim.mk
 include mk/units.mk
 include mk/checks.mk
+include mk/mtbf.mk
+include mk/outstage.mk
 include mk/views.mk
 include mk/docs.mk
 include mk/sdc.mk
@@ -116,7 +118,8 @@ early: $(FLOW_DIR)/detail_place.def $(DESIGN_1228)
 OWN_CHECKS := flow-check flow-recover-bad flow-recover-limits-bad check-gray check-gray-bad check-tree \
 	check-tree-bad check-tree-gated-bad check-scan check-scan-bad check-xstate check-xstate-bad check-collision \
 	check-collision-bad check-collision-arm-bad equiv-final equiv-final-bad views-sdc-check \
-	views-sdc-check-bad sdc-gray sdc-gray-bad test-model power-table power-table-bad check-units check-units-bad
+	views-sdc-check-bad sdc-gray sdc-gray-bad test-model power-table power-table-bad check-units check-units-bad \
+	check-mtbf check-mtbf-bad check-outstage check-outstage-bad
 
 signoff: flow-final $(DESIGN_1228)
 	@SIGNOFF=$(SIGNOFF) SIGNOFF_JOBS=$(SIGNOFF_JOBS) scripts/signoff_all.sh "$(SIGNOFF_FLAGS)" $(BUILD)/signoff \
