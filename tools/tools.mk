@@ -134,10 +134,13 @@ equiv-final: $(EQUIV_FINAL_NETLIST)
 	status=$$?; echo "equiv: ended with status $$status after $$(( $$(date +%s) - start )) s"; exit $$status
 
 # The same proof must fail once the first BUFx2 that drives a D pin is turned into an inverter.
+# The inverted buffer feeds a carrier output register, whose fault reaches a port on the next edge; a
+# buffer deep in the deskew data let the check end undecided (exit 2) on run 39's netlist.
+EQUIV_BAD_REGISTER ?= u_out0.m_tdata
 equiv-final-bad: $(EQUIV_FINAL_NETLIST)
 	@mkdir -p $(dir $(EQUIV_BAD_DIR))
-	@echo "equiv: inverting one buffer before a register in a copy of $(EQUIV_FINAL_NETLIST)"
-	perl -0pe 'my %data = map { $$_ => 1 } /\.D\(([^)\s]+)\)/g; my $$done = 0; \
+	@echo "equiv: inverting one buffer before a register named like $(EQUIV_BAD_REGISTER) in a copy of $(EQUIV_FINAL_NETLIST)"
+	perl -0pe 'my $$done = 0; my %data; while (/\n \S+ (\S+)\s+\(([^;]*?)\);/g) { my ($$cell, $$pins) = ($$1, $$2); $$data{$$1} = 1 if index($$cell, "$(EQUIV_BAD_REGISTER)") >= 0 && $$pins =~ /\.D\(([^)\s]+)\)/; } \
 	    s{\n BUFx2(_ASAP7_75t_\w+ (\S+) \(\.A\([^)]+\),\s+\.Y\(([^)]+)\)\);)}{!$$done && $$data{$$3} && ++$$done ? do { $$name = $$2; "\n INVx2$$1" } : $$&}ge; \
 	    die "no buffer before a register\n" unless $$done; print STDERR "equiv: inverted $$name\n"' \
 	    $(EQUIV_FINAL_NETLIST) > $(EQUIV_BAD_DIR).v
