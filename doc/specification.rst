@@ -1165,7 +1165,7 @@ clock. The lane clock is 245.76 MHz at +100 ppm.
 synchronizer's MTBF from the committed flop figures
 (``tests/mtbf/characterization.json``), and fails if the chip MTBF at either
 grade is under the bound or if any input is missing or cannot be read.
-``make check-mtbf-bad`` must fail on a tau of 60 ps, on a session cut to 20
+``make check-mtbf-bad`` must fail on a copy of the flop figures with every tau at 60 ps, on a session cut to 20
 synchronizers and on a missing characterization. ``make mtbf-characterize``
 reruns ngspice.
 

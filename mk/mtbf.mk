@@ -6,7 +6,10 @@ MTBF_SPEF ?= $(CHECKS_SPEF)
 MTBF_THREADS ?= 2
 MTBF_JOBS ?= 3
 MTBF_CHARACTERIZATION ?= tests/mtbf/characterization.json
-MTBF_BAD_CHARACTERIZATION ?= tests/mtbf/characterization_bad.json
+# The bad characterization is the committed one with every flop's tau at 60 ps, so that it holds the
+# flavours that the layout uses
+MTBF_BAD_CHARACTERIZATION ?= $(MTBF_DIR)/bad/characterization_bad.json
+MTBF_BAD_TAU_PS ?= 60.0
 # make check-mtbf MTBF_REPORT=runs/sync_mtbf.rst renews the committed record, and
 # make mtbf-characterize MTBF_CHARACTERIZED=tests/mtbf/characterization.json the committed flop figures.
 MTBF_REPORT ?= $(MTBF_DIR)/sync_mtbf.rst
@@ -42,6 +45,12 @@ check-mtbf-bad: $(MTBF_TIMED)
 	  || { cat $(MTBF_DIR)/bad/control.log; echo "mtbf: the control run failed"; exit 1; }
 	@grep '^mtbf: PASS' $(MTBF_DIR)/bad/control.log
 	@echo "mtbf: one more core period with the large tau of $(MTBF_BAD_CHARACTERIZATION) must fail"
+	@$(PYTHON) -c 'import json, sys; \
+	  set_tau = lambda node: {key: ($(MTBF_BAD_TAU_PS) if key == "tau_ps" else set_tau(value)) for key, value in node.items()} \
+	    if isinstance(node, dict) else [set_tau(item) for item in node] if isinstance(node, list) else node; \
+	  record = set_tau(json.load(open(sys.argv[1]))); \
+	  record["note"] = "Bad input for make check-mtbf-bad: every tau set to $(MTBF_BAD_TAU_PS) ps."; \
+	  json.dump(record, open(sys.argv[2], "w"), indent=1)' $(MTBF_CHARACTERIZATION) $(MTBF_BAD_CHARACTERIZATION)
 	@$(sync_mtbf) check $(mtbf_layout) --work $(MTBF_DIR)/slack --reuse --extra-periods 1 \
 	  --characterization $(MTBF_BAD_CHARACTERIZATION) --report $(MTBF_DIR)/bad/large_tau.rst \
 	  > $(MTBF_DIR)/bad/large_tau.log 2>&1; status=$$?; \
@@ -53,7 +62,7 @@ check-mtbf-bad: $(MTBF_TIMED)
 	done
 	@echo "mtbf: a session cut to 20 synchronizers must fail"
 	@rm -rf $(MTBF_DIR)/bad/slack && cp -r $(MTBF_DIR)/slack $(MTBF_DIR)/bad/slack
-	@awk -F '\t' 'NR == 1 || ++rows <= 20' $(MTBF_DIR)/slack/core_813.80/sync_slow.tsv \
+	@awk -F '\t' 'NR == 1 { print; next } !($$1 in kept) && count < 20 { kept[$$1] = 1; count++ } $$1 in kept' $(MTBF_DIR)/slack/core_813.80/sync_slow.tsv \
 	  > $(MTBF_DIR)/bad/slack/core_813.80/sync_slow.tsv
 	@$(sync_mtbf) check $(mtbf_layout) --work $(MTBF_DIR)/bad/slack --reuse \
 	  --characterization $(MTBF_CHARACTERIZATION) --report $(MTBF_DIR)/bad/cut.rst \
