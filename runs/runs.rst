@@ -43,6 +43,11 @@ Run  Commit               Stage reached     WNS (ps)  TNS (ps)  Hold (ps) Overfl
 33   736c706              tree, stage power +12.1     0         +0.3      n/a        n/a   n/a           n/a
 34   ea527a7              record            +12.4     0         +5.2      0          n/a   106,598       16,711 (cells)
 35   657a441              release sign-off  +12.4     0         +5.2      0          0     106,598       16,711 (cells)
+36   34's layout, 813.80  slack, power, ir  -111.2    -255,634  +5.2      n/a        n/a   106,598       16,711 (cells)
+37   bdd5943              power, slack, ir  +10.9     0         +2.1      n/a        n/a   107,542       n/a
+38   650d7e6              power, slack, ir  +9.7      0         +4.2      n/a        n/a   106,244       n/a
+39   3a97656              GDS, MTBF         +5.3      0         +5.2      0          n/a   109,336       n/a
+40   3a97656, both grades whole sign-off    +9.8      0         +5.6      0          0     109,336       17,002 (cells)
 ==== ==================== ================= ========= ========= ========= ========== ===== ============= ===============
 
 Runs 3, 5, 6 and 7 give sign-off's figures; run 3 was partial
@@ -114,6 +119,15 @@ from a clean checkout of commit 657a441 beside the locked testbench and
 limits. It ended with SIGNOFF PASS, nothing open, and every own check
 passing, with a final DEF equal to run 34's (``release-1.3.rst``).
 
+Runs 36 to 40 are release 1.4, the 1228.8 MHz grade
+(``36-release-1.4.rst``). Their rows give sign-off's figures under
+``keflavik_dpd_1228`` at 813.80 ps, but run 39's, which are the flow's own. Run
+36 timed release 1.3's layout at 813.80 ps, runs 37 to 39 judged the RTL,
+grid and synchronizer changes, and run 40 is the whole sign-off of run 39's
+layout under both configurations with ``--record``: SIGNOFF PASS under
+``keflavik_dpd``, and under ``keflavik_dpd_1228`` every check but the locked
+bench's ``hostrate`` run and the items that run it.
+
 RTL freeze
 ----------
 
@@ -126,8 +140,9 @@ The RTL freeze held until the hand-off review, which found four RTL faults
 (cases H1 to H4 of the design review); they were fixed with directed tests
 that fail on the frozen RTL, and the outline did not change.
 
-The layout picture ``keflavik_dpd.png`` is ``build/flow/final.png`` of run 34
+The layout picture ``keflavik_dpd.png`` is ``build/flow/final.png`` of run 39
 (``make build/flow/final.png``), reduced to 800 pixels and 32 colours with
-ImageMagick's ``convert``; run 35's layout is the same. Release 1.2's picture
+ImageMagick's ``convert``; run 40 signed off that layout. Release 1.3's
+picture (run 34) is in the history at commit 657a441. Release 1.2's picture
 (run 24) is in the history at commit a79f6f4, and those of release 1.0 (run 12)
 and of release 1.1 (``keflavik_dpd_eco1.png``, run 15) at commit 9ac8177.
