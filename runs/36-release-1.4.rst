@@ -95,7 +95,8 @@ Run 40: whole sign-off of run 39's layout
 
 Run 40 is the whole sign-off of run 39's layout, ``signoff run`` with
 ``--record`` for each configuration in turn, followed by every own check of
-``make signoff``. It renewed both configurations' rows of ``signoff.csv``.
+``make signoff`` in two make calls of their own. It renewed both
+configurations' rows of ``signoff.csv``.
 
 - ``keflavik_dpd`` (941.18 ps): SIGNOFF PASS, 29 checks passed, in 3,585 s.
   Coverage is 99.93% of lines and 99.21% of branches, and the mutants 28 of 30
@@ -128,7 +129,9 @@ It now inverts a buffer before a carrier output register and ends
 NOT-EQUIVALENT. ``check-mtbf-bad`` failed to fail twice, because its large
 time constant was given for the RVT flop alone and its cut session counted
 rows rather than synchronizers; both inputs now follow the layout. Every
-other own check passed at the first run.
+other own check passed at the first run, the resolved SDCs of both grades
+agreeing with their sign-off runs in every case and each power table adding
+up to its sign-off's power (100.064 mW and 94.616 mW).
 
 The survivors of the mutant draw are 24 (bit 30 of the deskew release count
 ``u_deskew.stage2_count`` stuck at 0) and 31 (``u_regs.irq_mask[10]`` stuck
