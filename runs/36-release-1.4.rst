@@ -133,6 +133,16 @@ other own check passed at the first run, the resolved SDCs of both grades
 agreeing with their sign-off runs in every case and each power table adding
 up to its sign-off's power (100.064 mW and 94.616 mW).
 
+Sign-off's rtl check pairs every register with the RTL under both
+configurations. Under ``keflavik_dpd`` it proves 17,866 of the 20,404
+registers' next states and all 170 outputs, every clock, reset and the 678
+macro inputs, and the other 2,538 compare points (multiplier products and what
+they feed) rest on 64 random runs of 20,000 cycles with no difference.
+
+Not done in these runs: sign-off's power and ir checks ran on routed layouts
+(runs 36 to 38 under ``keflavik_dpd_1228``, run 40 under both), not on a clock
+tree stage, and run 38's layout was not signed off under ``keflavik_dpd``.
+
 The survivors of the mutant draw are 24 (bit 30 of the deskew release count
 ``u_deskew.stage2_count`` stuck at 0) and 31 (``u_regs.irq_mask[10]`` stuck
 at 1) over all modules, and 110 (lane 1's head refill waiting for a pop, one
