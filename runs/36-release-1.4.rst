@@ -133,6 +133,11 @@ other own check passed at the first run, the resolved SDCs of both grades
 agreeing with their sign-off runs in every case and each power table adding
 up to its sign-off's power (100.064 mW and 94.616 mW).
 
+``.ci/run`` passed from a clean clone of commit 651b32e with an empty
+environment in 1,346 s. It runs the locked bench under both configurations,
+and the one under ``keflavik_dpd_1228`` ends SIGNOFF PARTIAL with the
+``hostrate`` item open.
+
 Sign-off's rtl check pairs every register with the RTL under both
 configurations. Under ``keflavik_dpd`` it proves 17,866 of the 20,404
 registers' next states and all 170 outputs, every clock, reset and the 678
