@@ -368,10 +368,12 @@ whenever all four buffers hold a word. Lanes 0 and 1 form a band 0 pair, and
 lanes 2 and 3 a band 1 pair. Pair r (r = 0 for the markers) goes into the
 band's eight-pair residual FIFO with its base S_BASE + 2r. A pair that meets a
 full residual FIFO is dropped and sets STATUS res_overflow of its band. This
-never happens in normal traffic. Host bank accesses and COMMAND swaps at any
-rate do not cause it either, because each one waits until its band's FIFO
-holds at most one pair (Keflavik-DPD specification, section Host access
-limit). In release 1.0 host bank accesses during adaptation could fill the
+never happens in normal traffic. At TAPS = 2 host bank accesses and COMMAND
+swaps at any rate do not cause it either, because each one waits until its
+band's FIFO holds at most one pair, a limit that the Keflavik-DPD
+specification (section Host access limit) derives for that configuration. At
+TAPS = 3 and 4 a host bank access or COMMAND swap during adaptation can drop
+pairs. In release 1.0 host bank accesses during adaptation could fill the
 FIFO when they came faster than about one per 1,000 core cycles at the minimum
 swap interval.
 
@@ -420,13 +422,15 @@ pair 0, and the freeze ends. Every release clears the freeze and the count of
 mismatches.
 
 A transmit stall (a source or a sink holding up the carriers while the residual
-keeps arriving) of 3 samples or more therefore freezes the LMS for one marker
-period and then re-latches the pairing. Stalls add up from the release or the
-last re-latch, so two stalls of 2 samples are seen as one of 4.
+keeps arriving) moves C − E by its length. A stall that the check detects
+freezes the LMS for one marker period and then re-latches the pairing. Stalls
+add up from the release or the last re-latch, so two stalls of 2 samples are
+seen as one of 4.
 
-A stall of 1 or 2 samples is not detected, which is a known limit of the check.
-It leaves the pairing off by that many samples until the next release or
-re-latch.
+A stall of 5 samples or more is always detected. One of 1 to 4 samples may or
+may not be, depending on where the marker pops fall in the window, which is a
+known limit of the check. A stall that is not detected leaves the pairing off
+by that many samples until the next release or re-latch.
 
 Register port
 =============
@@ -438,17 +442,18 @@ The port uses a four-phase level handshake on ``cfg_clk``:
 #. The block raises ``reg_ack``. For a read, ``reg_rdata`` is valid while
    ``reg_ack`` is high. For a write it carries no meaning.
 #. You lower ``reg_req``.
-#. The block lowers ``reg_ack``. You raise the next request only after you
-   have seen ``reg_ack`` low.
+#. The block lowers ``reg_ack`` at the first ``cfg_clk`` edge that samples
+   ``reg_req`` low. You raise the next request only after you have seen
+   ``reg_ack`` low.
 
 Every access is acknowledged, including one to an unmapped address. Unmapped
-addresses read 0 and ignore writes. Bits not listed in the map read 0. While
-both clocks run and neither the core nor the register port is in reset, every
-access is acknowledged within 32 ``cfg_clk`` cycles of ``reg_req`` rising, with
-one exception. This bound covers a bank access that waits for the bank
-initialization after a core reset, for a running swap, for one pair's updates
-or for room in the residual FIFO, and a capture read that waits for a free
-cycle of the capture buffer.
+addresses read 0 and ignore writes. Bits not listed in the map read 0. At
+TAPS = 2, while both clocks run and neither the core nor the register port is
+in reset, every access is acknowledged within 32 ``cfg_clk`` cycles of
+``reg_req`` rising, with one exception. This bound covers a bank access that
+waits for the bank initialization after a core reset, for a running swap, for
+one pair's updates or for room in the residual FIFO, and a capture read that
+waits for a free cycle of the capture buffer.
 
 The exception is a bank access of a band that adapts with an automatic swap
 every three sweeps or fewer (LMS_CFG swap_sweeps of 1 to 3). Such an access
@@ -458,7 +463,9 @@ swap_sweeps of 1 or 2 and within 36 at 3. The Keflavik-DPD specification
 (section Host access wait) derives these bounds. Your driver's time-out must
 allow them, and twice them (410 ``cfg_clk`` cycles at swap_sweeps of 1 or 2)
 for the first access after a register port reset, which can wait for the
-access that the reset interrupted. Release 1.0 acknowledged every access
+access that the reset interrupted. At TAPS = 3 and 4 the acknowledge bounds
+are not derived, and a bank access or COMMAND swap during adaptation can drop
+pairs (section Alignment and release). Release 1.0 acknowledged every access
 within 32 ``cfg_clk`` cycles, and its faster bank accesses could drop pairs
 instead.
 
@@ -697,8 +704,8 @@ cross term (0 to 7, T = 2K + j, j = 0 or 1) and b the term of carrier K (0 to 3)
      - log2 P
      - RW
      - 10
-     - a write below 5 stores 5 and one above 12 stores 12, and a read
-       returns the stored value
+     - bits [3:0] of a write below 5 store 5 and above 12 store 12, the
+       other bits are ignored, and a read returns the stored value
    * - 0x0007
      - MARKER_PHASE
      - [12:0]
@@ -915,27 +922,28 @@ Register port reset alone
   value. An access still running in the core completes there, and its result is
   discarded. After the reset the port forwards a new request only after the core
   has finished the old access, so an old access is never taken as the answer to
-  a new one. ``reg_irq`` is not defined during the reset and follows the
-  interrupt level again from the third ``cfg_clk`` edge after ``cfg_rst_n``
-  rises.
+  a new one. ``reg_irq`` is not defined during the reset, is low after the
+  third and fourth ``cfg_clk`` edges after ``cfg_rst_n`` rises, and follows the
+  interrupt level again from the fifth.
 
 Core reset with a register access in flight
   An access that the core had taken when it went down completes at the port
-  with ``reg_ack`` high and ``reg_rdata`` 0 as soon as the port sees the core in
-  reset, and it is not issued again. Whether such a write took effect before the
-  reset is not defined, since the reset restores every register anyway. A
-  request that the core had not taken, including one raised while the core is
-  in reset or in the cycles before the port sees the reset, waits without an
-  acknowledge: the port withdraws it and forwards it again once the core is up,
-  and the core then performs it once, after its reset. The port learns that the
-  core took an access through a synchronizer, so an access taken less than
-  about two ``cfg_clk`` cycles before the reset can also end this way: it is
-  then performed again after the reset, which has undone the first attempt.
-  After its reset the core stays down for 64 ``core_clk`` cycles and then comes
-  up once it has seen the forwarded request level low. A down level that long
-  is seen by the port at any ``cfg_clk`` period up to 14 ns, so the port never
-  takes a reset that ended before a request was forwarded for one that
-  interrupts it.
+  with ``reg_ack`` high and ``reg_rdata`` 0 as soon as the port sees the core
+  in reset, and it is not issued again. Whether such a write took effect before
+  the reset is not defined, since the reset restores every register anyway. A
+  read that the core had completed before the reset returns either the value
+  read or 0. A request that the core had not taken, including one raised while
+  the core is in reset or in the cycles before the port sees the reset, waits
+  without an acknowledge: the port withdraws it and forwards it again once the
+  core is up, and the core then performs it once, after its reset. The port
+  learns that the core took an access through a synchronizer, so an access
+  taken less than about two ``cfg_clk`` cycles before the reset can also end
+  this way: it is then performed again after the reset, which has undone the
+  first attempt. After its reset the core stays down for 64 ``core_clk`` cycles
+  and then comes up once it has seen the forwarded request level low. A down
+  level that long is seen by the port at any ``cfg_clk`` period up to 14 ns, so
+  the port never takes a reset that ended before a request was forwarded for
+  one that interrupts it.
 
 Meeting requests
 ================
@@ -1050,7 +1058,8 @@ resource.
      - Takes effect at the next pair. A pair in progress completes with the old
        value.
    * - LMS_CFG swap_sweeps written during traffic
-     - Compared at the next sweep boundary.
+     - Compared when the next sweep ends. A write while the engine sits
+       between two sweeps waits for the end of the following sweep.
    * - MARKER_LOG2, MARKER_PHASE written while aligned
      - Take effect at the next release. A COMMAND lane restart applies them
        without waiting for a loss of alignment.
