@@ -160,9 +160,10 @@ class EngineSchedule:
         if command_admitted:
             self.events.append((self.cycle, "command", level))
 
-        # Count sweeps and keep the swap requests
+        # Count sweeps and keep the swap requests; a swap becomes due only in the cycle that ends a sweep
         sweeps_done = self.sweeps_since_swap + int(self.sweep_end)
-        swap_due_now = self.swap_sweeps != 0 and sweeps_done >= self.swap_sweeps and sweeps_done >= 2
+        swap_due_now = (self.sweep_end and self.swap_sweeps != 0 and sweeps_done >= self.swap_sweeps
+                        and sweeps_done >= 2)
         if self.merge:
             swap_commanded = command_admitted or (self.swap_commanded and not swap_start)
         else:

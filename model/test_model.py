@@ -951,6 +951,26 @@ def test_waiting_access_lets_pairs_and_a_swap_go():
     assert schedule.overflows == []
 
 
+def test_swap_interval_written_to_a_stopped_engine_waits_for_a_sweep():
+    # Adapt for many sweeps with automatic swaps off, stop in the middle of a sweep, then set the interval
+    for stop in ("disabled", "frozen"):
+        schedule = EngineSchedule(swap_sweeps=0)
+        pushes = set(regular_arrivals(400, PAIR_CYCLES, 0.0, 0))
+        cycle = 0
+        while cycle < 3000 or schedule.position == 0:
+            schedule.step(push=cycle in pushes)
+            cycle += 1
+        assert schedule.sweeps_since_swap >= 8 and schedule.swaps == []
+        if stop == "disabled":
+            schedule.enable = False
+        else:
+            schedule.frozen = True
+        schedule.swap_sweeps = 2
+        for _ in range(500):
+            schedule.step()
+        assert schedule.swaps == [], f"swap_sweeps 2 written to a {stop} engine started a swap"
+
+
 def test_disabled_engine_takes_an_access_at_once():
     schedule = EngineSchedule(enable=False)
     waits = run_accesses(schedule, regular_arrivals(20, PAIR_CYCLES, 0.5, 0), [50], 200)

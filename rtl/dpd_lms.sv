@@ -760,10 +760,11 @@ module dpd_lms
     end
   end
 
-  // Swap requests: by command, or due after the programmed number of sweeps (at least two). A command
-  // that is pending when a swap starts is served by that swap.
+  // Swap requests: by command, or due after the programmed number of sweeps (at least two), compared only
+  // in the cycle that ends a sweep, so a disabled or frozen engine never becomes due. A command that is
+  // pending when a swap starts is served by that swap.
   assign sweeps_done = 9'(sweeps_since_swap) + 9'(sweep_end);
-  assign swap_due_now = swap_sweeps != '0 && sweeps_done >= 9'(swap_sweeps) && sweeps_done >= 9'd2;
+  assign swap_due_now = sweep_end && swap_sweeps != '0 && sweeps_done >= 9'(swap_sweeps) && sweeps_done >= 9'd2;
 
   // Keep a command until the residual FIFO has room for the swap's stream
   assign command_take = (swap_command || command_waiting) && pair_room;
