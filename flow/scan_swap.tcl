@@ -59,10 +59,10 @@ puts "FLOW-SCAN swapped $swapped flops, [llength $unscanned] reset synchronizer 
 
 # Check the synchronizer stages by count, so that a renamed stage cannot keep its slower flop
 if {$sync_stages != $layout::scan(sync_count)} {
-    flow_fail "$sync_stages lane-to-core synchronizer stages took the $layout::scan(sync_flavour) flop, where\
+    flow_fail "$sync_stages core-side synchronizer stages took the $layout::scan(sync_flavour) flop, where\
         $layout::scan(sync_count) are needed"
 }
-puts "FLOW-SCAN $sync_stages lane-to-core synchronizer stages take $layout::scan(sync_flavour) flops"
+puts "FLOW-SCAN $sync_stages core-side synchronizer stages take $layout::scan(sync_flavour) flops"
 
 # Connect the test enable of every clock gate to scan_en
 # Synthesis ties the test enable of the gates that it infers low, and their registers would get no

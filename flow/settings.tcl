@@ -139,11 +139,12 @@ namespace eval layout {
     set scan(cells) {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
     set scan(enable) scan_en
 
-    # The stages of the lane-to-core synchronizers take the LVT scan flop, which resolves a metastable
-    # state with a time constant of 13 ps at SS against the RVT flop's 22.5 ps
-    set scan(sync_stages) {^u_lane_rx\d\.(g_write_gray_sync\[\d+\]\.u_sync|u_lane_up_sync|u_overflow_sync)\.sync_stage\d}
+    # The stages of the synchronizers into core_clk, the lane receivers' and the register request's, take
+    # the LVT scan flop, which resolves a metastable state with a time constant of 13 ps at SS against the
+    # RVT flop's 22.5 ps
+    set scan(sync_stages) {^(u_lane_rx\d\.(g_write_gray_sync\[\d+\]\.u_sync|u_lane_up_sync|u_overflow_sync)|u_bridge\.u_request_sync)\.sync_stage\d}
     set scan(sync_flavour) ASAP7_75t_L
-    set scan(sync_count) 84
+    set scan(sync_count) 86
     set scan(buffer) BUFx4_ASAP7_75t_L
     set scan(fanout) 24
 

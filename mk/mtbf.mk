@@ -17,6 +17,7 @@ MTBF_CHARACTERIZED ?= $(MTBF_DIR)/characterization.json
 # How the record names the layout, such as "release 1.3's routed layout (run 34)"
 MTBF_LAYOUT_LABEL ?=
 MTBF_TIMED = $(MTBF_DIR)/slack/timed
+MTBF_REQUEST := u_bridge.u_request_sync
 sync_mtbf = $(PYTHON) scripts/sync_mtbf.py
 mtbf_layout = --def $(MTBF_DEF) --spef $(MTBF_SPEF) --threads $(MTBF_THREADS) --openroad $(OPENROAD)
 
@@ -69,8 +70,34 @@ check-mtbf-bad: $(MTBF_TIMED)
 	  > $(MTBF_DIR)/bad/cut.log 2>&1; status=$$?; \
 	cat $(MTBF_DIR)/bad/cut.log; \
 	if [ $$status -ne 1 ]; then echo "mtbf: the check ended with status $$status, not 1"; exit 1; fi; \
-	grep -q '^mtbf: FAIL .* holds 20 lane-to-core synchronizers, where 28 are needed' $(MTBF_DIR)/bad/cut.log \
+	grep -q '^mtbf: FAIL 9 synchronizers that core_clk samples were not timed' $(MTBF_DIR)/bad/cut.log \
 	  || { echo "mtbf: the check did not fail on the cut session"; exit 1; }
+	@echo "mtbf: a crossing into core_clk that is neither a synchronizer nor a held word must fail"
+	@rm -rf $(MTBF_DIR)/bad/slack && cp -r $(MTBF_DIR)/slack $(MTBF_DIR)/bad/slack
+	@printf 'u_deskew.stage2_count[0]$$_DFF_P_/D\tunknown\tSDFHx1_ASAP7_75t_R\n' \
+	  >> $(MTBF_DIR)/bad/slack/core_941.18/crossings_slow.tsv
+	@$(sync_mtbf) check $(mtbf_layout) --work $(MTBF_DIR)/bad/slack --reuse \
+	  --characterization $(MTBF_CHARACTERIZATION) --report $(MTBF_DIR)/bad/unknown.rst \
+	  > $(MTBF_DIR)/bad/unknown.log 2>&1; status=$$?; \
+	cat $(MTBF_DIR)/bad/unknown.log; \
+	if [ $$status -ne 1 ]; then echo "mtbf: the check ended with status $$status, not 1"; exit 1; fi; \
+	grep -q '^mtbf: FAIL .* lists 1 crossings into core_clk that are neither' $(MTBF_DIR)/bad/unknown.log \
+	  || { echo "mtbf: the check did not fail on the unknown crossing"; exit 1; }
+	@echo "mtbf: the register request synchronizer as two stages on the RVT flop must fail at both grades"
+	@rm -rf $(MTBF_DIR)/bad/slack && cp -r $(MTBF_DIR)/slack $(MTBF_DIR)/bad/slack
+	@for period in 813.80 941.18; do \
+	  awk -F '\t' 'BEGIN { OFS = "\t" } $$1 == "$(MTBF_REQUEST)" { if (seen++) next; $$4 = "SDFHx1_ASAP7_75t_R" } { print }' \
+	    $(MTBF_DIR)/slack/core_$$period/sync_slow.tsv > $(MTBF_DIR)/bad/slack/core_$$period/sync_slow.tsv; \
+	done
+	@$(sync_mtbf) check $(mtbf_layout) --work $(MTBF_DIR)/bad/slack --reuse \
+	  --characterization $(MTBF_CHARACTERIZATION) --report $(MTBF_DIR)/bad/request_rvt.rst \
+	  > $(MTBF_DIR)/bad/request_rvt.log 2>&1; status=$$?; \
+	cat $(MTBF_DIR)/bad/request_rvt.log; \
+	if [ $$status -ne 1 ]; then echo "mtbf: the check ended with status $$status, not 1"; exit 1; fi; \
+	for grade in '1228.8 MHz' '1062.5 MHz'; do \
+	  grep -q "^mtbf: FAIL $$grade chip MTBF .* is under the bound" $(MTBF_DIR)/bad/request_rvt.log \
+	    || { echo "mtbf: the check did not fail on the RVT request synchronizer at $$grade"; exit 1; }; \
+	done
 	@echo "mtbf: a missing characterization must fail"
 	@$(sync_mtbf) check $(mtbf_layout) --work $(MTBF_DIR)/slack --reuse \
 	  --characterization $(MTBF_DIR)/bad/missing.json --report $(MTBF_DIR)/bad/missing.rst \

@@ -145,7 +145,9 @@ module dpd_bridge
   end
 
   // Core side
-  // Hold the request high through the core reset, so the first low seen after it is a real one
+  // Hold the request high through the core reset, so the first low seen after it is a real one.
+  // The layout gives both stages the LVT scan flop, whose faster resolution the request needs at the
+  // register port's highest rate.
   dpd_sync #(
     .RESET_VALUE (1'b1)
   ) u_request_sync (

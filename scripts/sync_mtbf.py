@@ -30,7 +30,13 @@ GRADES = {"813.80": "1228.8 MHz", "941.18": "1062.5 MHz"}
 LANE_HZ = 245.76e6 * (1 + 100e-6)
 LANES = 4
 POINTER_WIDTH = 5
-SYNCHRONIZERS = LANES * (POINTER_WIDTH + 2)
+LANE_SYNCHRONIZERS = LANES * (POINTER_WIDTH + 2)
+# The register request level is a cfg_clk flop, taken at one change every cfg_clk cycle at 125 MHz, more than
+# the handshake allows
+CFG_HZ = 125e6
+REQUEST_SYNCHRONIZER = "u_bridge.u_request_sync"
+SYNCHRONIZERS = LANE_SYNCHRONIZERS + 1
+CROSSING_CLASSES = ("synchronizer", "held")
 YEAR_S = 365.25 * 24 * 3600
 
 # Bound: fewer than one miss among RADIOS radios over LIFE_YEARS, with BLOCKS blocks a chip and a chip a radio
@@ -421,6 +427,20 @@ def echo_session(session):
                 progress(f"{session['grade']}: {line.strip()[6:]}")
 
 
+def read_crossings(options, period):
+    """The crossings into core_clk that the session found, each with its class."""
+    path = grade_folder(options, period) / "crossings_slow.tsv"
+    try:
+        with open(path) as handle:
+            rows = list(csv.DictReader(handle, delimiter="\t"))
+        crossings = [(row["pin"], row["class"], row["cell"]) for row in rows]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise CheckError(f"cannot read the crossings of {path}: {error}")
+    if not crossings:
+        raise CheckError(f"{path} lists no crossing into core_clk")
+    return path, crossings
+
+
 def read_slack(options, period):
     path = grade_folder(options, period) / "sync_slow.tsv"
     try:
@@ -440,21 +460,41 @@ def read_slack(options, period):
             chain["setup_ps"] = float(row["setup_ps"])
     except (OSError, ValueError, KeyError, TypeError) as error:
         raise CheckError(f"cannot read the slack of {path}: {error}")
+
+    # Every crossing must be a synchronizer that was timed or a held word
+    crossings_path, crossings = read_crossings(options, period)
+    unknown = [pin for pin, kind, _ in crossings if kind not in CROSSING_CLASSES]
+    if unknown:
+        raise CheckError(f"{crossings_path} lists {len(unknown)} crossings into core_clk that are neither a "
+                         f"synchronizer's first stage nor a held word: {', '.join(unknown[:8])}")
+    sampled = {pin.split(".sync_stage1")[0] for pin, kind, _ in crossings if kind == "synchronizer"}
+    untimed = sorted(sampled - set(chains))
+    if untimed:
+        raise CheckError(f"{len(untimed)} synchronizers that core_clk samples were not timed in {path}: "
+                         f"{', '.join(untimed[:8])}")
+    unsampled = sorted(set(chains) - sampled)
+    if unsampled:
+        raise CheckError(f"{path} times {len(unsampled)} synchronizers that {crossings_path} does not list: "
+                         f"{', '.join(unsampled[:8])}")
     if len(chains) != SYNCHRONIZERS:
-        raise CheckError(f"{path} holds {len(chains)} lane-to-core synchronizers, where {SYNCHRONIZERS} are needed")
+        raise CheckError(f"{path} holds {len(chains)} synchronizers into core_clk, where {SYNCHRONIZERS} are needed")
     return chains
 
 
 # Transition rates and MTBF
 
 def transition_hz(name):
-    """Most transitions a second of the lane-domain bit that the synchronizer samples."""
-    gray = re.search(r"g_write_gray_sync\[(\d+)\]", name)
-    if gray:
-        bit = int(gray.group(1))
-        return LANE_HZ / 2 ** min(bit + 1, POINTER_WIDTH - 1)
-    if "u_overflow_sync" in name or "u_lane_up_sync" in name:
-        return LANE_HZ
+    """Most transitions a second of the bit that the synchronizer samples, and whether core_clk samples it
+    at a fixed phase (a lane bit) or at a random phase (the register request, from the asynchronous
+    cfg_clk)."""
+    if name == REQUEST_SYNCHRONIZER:
+        return CFG_HZ, "random"
+    if re.fullmatch(r"u_lane_rx\d\.(g_write_gray_sync\[\d+\]\.u_sync|u_overflow_sync|u_lane_up_sync)", name):
+        gray = re.search(r"g_write_gray_sync\[(\d+)\]", name)
+        if gray:
+            bit = int(gray.group(1))
+            return LANE_HZ / 2 ** min(bit + 1, POINTER_WIDTH - 1), "fixed"
+        return LANE_HZ, "fixed"
     raise CheckError(f"{name} is no synchronizer that the check knows")
 
 
@@ -472,20 +512,28 @@ def span(value):
 
 
 def evaluate(options, flops, period, chains):
-    """MTBF as built, with one more core period, and with a third stage whose hop repeats the first."""
+    """MTBF as built, with one more core period, and with one more stage whose hop repeats the first.
+
+    A bit sampled at a fixed phase fails at its transition rate times exp(-t/tau). A bit sampled at a
+    random phase fails at its transition rate times the aperture, the core frequency and exp(-t/tau).
+    """
+    core_hz = 1e12 / float(period)
     rows = []
     for name in sorted(chains):
         chain = chains[name]
         cells = chain["cells"]
         if len(cells) != 1 or next(iter(cells)) not in flops:
             raise CheckError(f"{name} uses {', '.join(sorted(cells))}, which the characterization does not hold")
-        tau = flops[next(iter(cells))]["tau_ps"]
+        flop = flops[next(iter(cells))]
+        tau = flop["tau_ps"]
         resolution = chain["slack_ps"] + options.extra_periods * float(period)
-        rate = transition_hz(name)
+        rate, phase = transition_hz(name)
+        events = rate if phase == "fixed" else rate * flop["aperture_ps"] * 1e-12 * core_hz
         rows.append({"name": name, "stages": chain["hops"] + 1, "resolution_ps": resolution, "rate_hz": rate,
-                     "failure_hz": rate * math.exp(-resolution / tau),
-                     "period_hz": rate * math.exp(-(resolution + float(period)) / tau),
-                     "stage_hz": rate * math.exp(-(resolution + chain["first_slack_ps"]) / tau)})
+                     "phase": phase, "cell": next(iter(cells)),
+                     "failure_hz": events * math.exp(-resolution / tau),
+                     "period_hz": events * math.exp(-(resolution + float(period)) / tau),
+                     "stage_hz": events * math.exp(-(resolution + chain["first_slack_ps"]) / tau)})
     result = {"rows": rows}
     for key in ("failure", "period", "stage"):
         for row in rows:
@@ -537,14 +585,34 @@ def write_report(options, record, results, failures):
     lines += [f"Generated by ``make check-mtbf MTBF_REPORT={options.report}`` from the flop figures in ``{options.characterization}`` and "
               f"the routed layout {layout} of {layout_check.file_date(options.layout)} (DEF sha256 "
               f"{layout_digest(options.layout)}…), with its extracted parasitics and ``{options.sdc}``.", ""]
-    lines += ["Each of the 28 lane-to-core synchronizers samples a lane-domain bit with core_clk. In the "
-              "fixed-phase case every transition of that bit lands in the flop's aperture, so a bit fails at "
-              "its transition rate times exp(-t/tau), where t is the resolution time. The resolution time is "
-              "the setup slack at SS from the first stage to the second, which already holds the nominal clock "
-              "to QN, the wire, the setup time, the uncertainty and the skew; it is summed over the hops where a "
-              "synchronizer has more than two stages. Write pointer bit k changes at most once in 2^(k+1) lane "
-              "clocks (bit 4 as often as bit 3). The lane-up level and the overflow toggle are taken at one change "
-              "every lane clock. The lane clock is 245.76 MHz at +100 ppm.", ""]
+    lines += ["The check lists every register pin of core_clk that a register of another clock or an input "
+              "timed on another clock reaches, and fails on any that is neither the first stage of a "
+              "synchronizer, which it times, nor a held word. The held words are the register port's access "
+              "(u_bridge.access_write, access_addr, access_wdata), which core_clk takes once the synchronized "
+              "request is high, and the lane buffers' words (u_lane_rxK.head_data, head_marker), which it reads "
+              "only behind the synchronized write pointer.", ""]
+    lines += [f"Each of the {LANE_SYNCHRONIZERS} lane-to-core synchronizers samples a lane-domain bit with "
+              "core_clk. In the fixed-phase case every transition of that bit lands in the flop's aperture, so a "
+              "bit fails at its transition rate times exp(-t/tau), where t is the resolution time. Write pointer "
+              "bit k changes at most once in 2^(k+1) lane clocks (bit 4 as often as bit 3). The lane-up level "
+              "and the overflow toggle are taken at one change every lane clock. The lane clock is 245.76 MHz at "
+              "+100 ppm.", ""]
+    lines += [f"The register request synchronizer ({REQUEST_SYNCHRONIZER}) samples the request level of the "
+              "cfg_clk side. cfg_clk is asynchronous to core_clk, so the level fails at the random-phase rate: "
+              "its transition rate times the flop's aperture, the core frequency and exp(-t/tau). The level is "
+              f"taken at one change every cfg_clk cycle ({CFG_HZ / 1e6:.0f} MHz), more than the handshake allows, "
+              "since each change waits for a level that crosses back to cfg_clk.", ""]
+    lines += ["The resolution time is the setup slack at SS from the first stage to the second, which already "
+              "holds the nominal clock to QN, the wire, the setup time, the uncertainty and the skew; it is "
+              "summed over the hops where a synchronizer has more than two stages.", ""]
+    crossing_rows = []
+    for period in results:
+        _, crossings = read_crossings(options, period)
+        counts = {kind: sum(1 for _, found, _ in crossings if found == kind) for kind in CROSSING_CLASSES}
+        crossing_rows.append([GRADES[period], period, len(crossings), counts["synchronizer"], counts["held"],
+                              len(crossings) - sum(counts.values())])
+    lines += [layout_check.simple_table(["Grade", "core_clk (ps)", "Crossings into core_clk", "Synchronizers",
+                                         "Held words", "Other"], crossing_rows), ""]
     lines += characterization_section(record)
     lines += ["Bound", "-----", ""]
     lines += [f"The chip MTBF must be at least {CHIP_BOUND_YEARS:.1e} years: fewer than one miss among "
@@ -558,7 +626,7 @@ def write_report(options, record, results, failures):
                         years(result["chip_stage"])])
     lines += [layout_check.simple_table(["Grade", "core_clk (ps)", "Least resolution (ps)", "Block MTBF (years)",
                                          "Chip MTBF (years)", "Bound", "Chip, one more period (years)",
-                                         "Chip, third stage (years)"], summary), ""]
+                                         "Chip, one more stage (years)"], summary), ""]
     stages = sorted({row["stages"] for result in results.values() for row in result["rows"]})
     missed = [period for period, result in results.items() if result["chip"] < CHIP_BOUND_YEARS]
     if missed:
@@ -566,9 +634,9 @@ def write_report(options, record, results, failures):
                                   for period in missed)
         lines += [f"With {'/'.join(str(count) for count in stages)} core-side stages the bound is missed by a "
                   f"factor of {shortfalls}. One more core period of resolution time brings the chip to the "
-                  f"figures in the column before last. A third stage adds less than a period, because the hop "
-                  f"from the second stage to the third pays its own clock to QN, setup and uncertainty. The last "
-                  f"column takes that hop's slack equal to the first hop's.", ""]
+                  f"figures in the column before last. One more stage adds less than a period, because its hop "
+                  f"pays its own clock to QN, setup and uncertainty. The last column takes that hop's slack "
+                  f"equal to the first hop's.", ""]
     else:
         lines += [f"With {'/'.join(str(count) for count in stages)} core-side stages every grade meets the bound.",
                   ""]
@@ -578,17 +646,21 @@ def write_report(options, record, results, failures):
         heading = f"Synchronizers at {GRADES[period]} ({period} ps)"
         lines += [heading, "-" * len(heading), ""]
         lines += [layout_check.simple_table(
-            ["Synchronizer", "Stages", "Resolution (ps)", "Transitions (MHz)", "MTBF (years)",
-             "One more period (years)", "Third stage (years)"],
-            [[short_name(row["name"]), row["stages"], f"{row['resolution_ps']:.1f}", f"{row['rate_hz'] / 1e6:.2f}",
-              years(row["failure_years"]), years(row["period_years"]), years(row["stage_years"])]
+            ["Synchronizer", "Flop", "Phase", "Stages", "Resolution (ps)", "Transitions (MHz)", "MTBF (years)",
+             "One more period (years)", "One more stage (years)"],
+            [[short_name(row["name"]), row["cell"], row["phase"], row["stages"], f"{row['resolution_ps']:.1f}",
+              f"{row['rate_hz'] / 1e6:.2f}", years(row["failure_years"]), years(row["period_years"]),
+              years(row["stage_years"])]
              for row in result["rows"]]), ""]
     lines += ["Not checked", "-----------", ""]
     lines += ["The flop is characterized at SS alone, on the kit's extraction at its typical corner. The lane-up "
               "level and the overflow toggle change far less often than the rate taken here, and a lane cycle "
               "either steps the pointer or toggles the overflow, never both, so the sums overstate the rate of "
               "a block. At 1062.5 MHz the lane phase drifts, and the fixed-phase figure is an upper bound. The "
-              "third stage is estimated, not timed, since the layout has none.", ""]
+              "column of one more stage is estimated, not timed. The reset synchronizer of core_clk "
+              "(u_core_reset) takes the release of core_rst_n at the asynchronous reset pins of its first two "
+              "stages; no data pin crosses there, so the check neither lists nor times it, and its flop is not "
+              "characterized. It sees one release per core reset.", ""]
     Path(options.report).parent.mkdir(parents=True, exist_ok=True)
     Path(options.report).write_text("\n".join(lines))
     progress(f"wrote {options.report}")
@@ -613,7 +685,7 @@ def check(options):
                  f"{min(row['resolution_ps'] for row in rows):.1f} ps, worst {short_name(worst['name'])} "
                  f"{span(worst['failure_years'])}")
         progress(f"{GRADES[period]}: block MTBF {span(result['block'])}, chip MTBF {span(chip)} "
-                 f"(one more period: {span(result['chip_period'])}, third stage: {span(result['chip_stage'])})")
+                 f"(one more period: {span(result['chip_period'])}, one more stage: {span(result['chip_stage'])})")
         if chip < CHIP_BOUND_YEARS:
             failures.append(f"{GRADES[period]} chip MTBF {span(chip)} is under the bound of "
                             f"{CHIP_BOUND_YEARS:.1e} years, short by a factor of {CHIP_BOUND_YEARS / chip:.2e}")
