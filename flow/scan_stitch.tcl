@@ -198,9 +198,10 @@ foreach {clock count} $layout::scan(chains) {
         set out_net [new_net "scan_out\[$chain\]"]
         $out_term connect $out_net
         lassign [centre [lindex $order end]] x y
-        set buffer [new_buffer scan_out_buffer_$chain $layout::scan(buffer) $x $y]
+        set buffer [new_buffer scan_out_buffer_$chain $layout::scan(out_buffer) $x $y]
         [$buffer findITerm A] connect $previous
         [$buffer findITerm Y] connect $out_net
+        $buffer setDoNotTouch 1
 
         puts $summary [format "%-6d %-10s %8d %12s" $chain $clock $position \
             [expr {$position % 2 ? "inverted" : "true"}]]

@@ -146,6 +146,10 @@ namespace eval layout {
     set scan(sync_flavour) ASAP7_75t_L
     set scan(sync_count) 86
     set scan(buffer) BUFx4_ASAP7_75t_L
+    # A scan output's buffer sits at its chain's last flop and drives up to 300 um to the pin, so it is
+    # larger and kept out of later sizing. A BUFx4 there came out 29 ps over the slew limit once the
+    # power recovery's routing had moved the wire.
+    set scan(out_buffer) BUFx8_ASAP7_75t_L
     set scan(fanout) 24
 
     # Placement
