@@ -141,12 +141,14 @@ flow-recover-bad: $(FLOW_DIR)/route.odb flow/recover.tcl $(FLOW_SETTINGS) | $(FL
 	done
 	@echo "flow: the recovery failed as expected"
 
-# The recovery must stop on new slew, capacitance or fanout violations: changing every cell it
-# may change, without taking any change back, breaks limits as well as setup.
+# The recovery must stop on new slew, capacitance or fanout violations. Changing every cell it may
+# change, without taking any change back, breaks setup but no longer any limit, since the scan outputs
+# have kept BUFx8 drivers, so the limit that the changes are judged against afterwards is cut to 100 ps.
 flow-recover-limits-bad: $(FLOW_DIR)/route.odb flow/recover.tcl $(FLOW_SETTINGS) | $(FLOW_DIR)/logs
 	@echo "flow: checking that the recovery stops when its changes break limits"
-	$(call recover_bad,$(FLOW_DIR)/recover-limits-bad,3,-e 's/set recover(steps) .*/set recover(steps) {-1000}/' \
-	  -e 's/set recover(rounds) .*/set recover(rounds) -1/' -e 's/set recover(size_hold_floor) .*/set recover(size_hold_floor) -1000/')
+	$(call recover_bad,$(FLOW_DIR)/recover-limits-bad,5,-e 's/set recover(steps) .*/set recover(steps) {-1000}/' \
+	  -e 's/set recover(rounds) .*/set recover(rounds) -1/' -e 's/set recover(size_hold_floor) .*/set recover(size_hold_floor) -1000/' \
+	  -e 's/set recover(slew_limit) .*/set recover(slew_limit) 100/' -e 's/set recover(slew_margin) .*/set recover(slew_margin) -900/')
 	@for failure in 'slack under the margins.* flow setup ' 'slew, capacitance or fanout violations rose'; do \
 	  grep -q "^FLOW-ERROR $$failure" $(FLOW_DIR)/recover-limits-bad/recover.log \
 	    || { echo "flow: the recovery did not fail on '$$failure'"; exit 1; }; \
