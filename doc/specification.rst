@@ -1108,9 +1108,12 @@ Each lane receiver brings seven lane-domain bits to ``core_clk``: the five
 bits of the write Gray pointer (``g_write_gray_sync[i].u_sync``), the lane-up
 level (``u_lane_up_sync``) and the overflow toggle (``u_overflow_sync``). The
 block holds 28 of them. Each goes through ``dpd_sync3``, three stages
-(``sync_stage1`` to ``sync_stage3``) of which the core reads only the last,
-and the scan swap gives all 84 stages the LVT scan flop
-``SDFHx1_ASAP7_75t_L``. Every other synchronizer is a two-stage ``dpd_sync``.
+(``sync_stage1`` to ``sync_stage3``) of which the core reads only the last.
+The register request level crosses from ``cfg_clk`` through
+``u_bridge.u_request_sync``, a two-stage ``dpd_sync``. The scan swap gives
+these 86 stages the LVT scan flop ``SDFHx1_ASAP7_75t_L``. No other level
+crosses into ``core_clk``, and the synchronizers into the lane clocks and
+``cfg_clk`` are two-stage ``dpd_sync`` of the flavour that synthesis chose.
 
 When core and lanes share a reference at the 1228.8 MHz grade, a lane clock at
 its nominal frequency is exactly ``core_clk``/5. A synchronizer then samples
@@ -1120,6 +1123,13 @@ bit is therefore taken as its transition rate times exp(-t/tau), with t its
 resolution time, and not as the usual random-phase rate, which is smaller by
 the aperture times the core frequency. At 1062.5 MHz the phase drifts, and the
 same figure is an upper bound.
+
+``cfg_clk`` is asynchronous to ``core_clk`` in both grades, so the request
+level fails at the random-phase rate: per change, the aperture times the core
+frequency times exp(-t/tau). The level is taken at one change every
+``cfg_clk`` cycle (125 M changes/s), more than the handshake allows, because
+each change waits for a level that crosses back into ``cfg_clk`` through two
+stages.
 
 The bound
 ~~~~~~~~~
@@ -1152,8 +1162,8 @@ point. Only the side where the new value is captured shows a delayed exit on
 the R and L flops. Scan enable at 0 is the functional case.
 
 The resolution time of a synchronizer is the sum of the setup slacks at SS of
-its hops (``sync_stage1`` to ``sync_stage2`` and ``sync_stage2`` to
-``sync_stage3``) on the routed layout, with the functional
+its hops (``sync_stage1`` to ``sync_stage2``, and ``sync_stage2`` to
+``sync_stage3`` where there is one) on the routed layout, with the functional
 constraints at the grade's ``core_clk``. The slack already holds the nominal
 clock to QN, the wire, the setup time, the uncertainty and the clock skew.
 Write pointer bit k changes at most once in 2^(k+1) lane clocks, and bit 4 as
@@ -1161,13 +1171,26 @@ often as bit 3, because the pointer steps at most once a lane clock. The
 lane-up level and the overflow toggle are taken at one change every lane
 clock. The lane clock is 245.76 MHz at +100 ppm.
 
-``make check-mtbf`` times both grades on the routed layout, computes every
-synchronizer's MTBF from the committed flop figures
-(``tests/mtbf/characterization.json``), and fails if the chip MTBF at either
-grade is under the bound or if any input is missing or cannot be read.
-``make check-mtbf-bad`` must fail on a copy of the flop figures with every tau at 60 ps, on a session cut to 20
-synchronizers and on a missing characterization. ``make mtbf-characterize``
-reruns ngspice.
+``make check-mtbf`` finds every register pin of ``core_clk`` that a register
+of another clock or an input timed on another clock reaches. Each must be the
+first stage of a synchronizer or a held word, which ``core_clk`` takes only
+once a synchronized level says that it is stable: the register port's access
+(``u_bridge.access_write``, ``access_addr`` and ``access_wdata``) and the lane
+buffers' words (``u_lane_rxK.head_data`` and ``head_marker``). The check
+times every synchronizer at both grades on the routed layout, computes its
+MTBF from the committed flop figures (``tests/mtbf/characterization.json``),
+and fails on any other crossing, on a synchronizer that it did not time, if
+the chip MTBF at either grade is under the bound or if any input is missing or
+cannot be read. ``make check-mtbf-bad`` must fail on a copy of the flop
+figures with every tau at 60 ps, on a session cut to 20 synchronizers, on an
+added crossing of another kind, on the request synchronizer taken as two stages of the RVT
+flop and on a missing characterization. ``make mtbf-characterize`` reruns
+ngspice.
+
+The reset synchronizer of ``core_clk`` (``u_core_reset``) takes the release
+of ``core_rst_n`` at the asynchronous reset pins of its first two stages. No
+data pin crosses there, so the check neither finds nor times it, and its flop
+is not characterized. It sees one release per core reset.
 
 Figures
 ~~~~~~~
@@ -1185,15 +1208,45 @@ Flop                   Data edge   Tau (ps)      Aperture (ps)
 ``SDFHx1_..._SL``      fall        13.65         1.40
 =====================  ==========  ============  =============
 
-With two RVT stages, release 1.3's layout gave a chip MTBF of 48 s at
-1228.8 MHz and 3.3 hours at 1062.5 MHz, with resolution times of 572.9 and
-696.5 ps. Estimated from the same figures, with the new hop's slack taken
-equal to the first, a third RVT stage alone would still miss the bound at
-1228.8 MHz by a factor of about 40, and two LVT stages by about 10^6. Three
-LVT stages give resolution times of
-at least 1209.3 ps at 1228.8 MHz and 1456.5 ps at 1062.5 MHz, and a chip MTBF
-of 2.1 x 10^24 years at 1228.8 MHz on run 39's layout (``runs/sync_mtbf.rst``). The core sees every lane bit one core cycle later, which
-the elastic buffer absorbs, since 10 of its 16 entries are in use.
+For the lane bits, two RVT stages gave a chip MTBF of 48 s at 1228.8 MHz and
+3.3 hours at 1062.5 MHz, with resolution times of 572.9 and 696.5 ps.
+Estimated from the same figures, with the new hop's slack taken equal to the
+first, a third RVT stage alone would still miss the bound at 1228.8 MHz by a
+factor of about 40, and two LVT stages by about 10^6. The core sees every lane
+bit one core cycle later, which the elastic buffer absorbs, since 10 of its
+16 entries are in use. For the request, two RVT stages gave a block MTBF of
+0.12 years at 1228.8 MHz and 33 years at 1062.5 MHz on run 39's layout, with
+resolution times of 630.1 and 753.7 ps. Two LVT stages keep the handshake's timing, so the port's
+latencies and the table of section Host access wait are unchanged.
+
+The figures of run 41's routed layout (``runs/sync_mtbf.rst``) are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 15 15 15 15
+
+   * - Synchronizers
+     - Stages
+     - Least resolution at 1228.8 MHz (ps)
+     - Least MTBF at 1228.8 MHz (years)
+     - Least resolution at 1062.5 MHz (ps)
+     - Least MTBF at 1062.5 MHz (years)
+   * - 28 lane bits
+     - 3
+     - 1,243.2
+     - 1.1 x 10^26
+     - 1,490.3
+     - 1.9 x 10^34
+   * - Register request
+     - 2
+     - 665.3
+     - 1.3 x 10^9
+     - 788.9
+     - 2.0 x 10^13
+
+The chip MTBF is 3.3 x 10^8 years at 1228.8 MHz and 4.9 x 10^12 years at
+1062.5 MHz against the bound of 2.0 x 10^7. The request sets both, and it
+meets the bound by a factor of 16 at 1228.8 MHz.
 
 Floorplan
 =========
@@ -1738,8 +1791,10 @@ Crossings and timing exceptions
 ===============================
 
 Every crossing of a single-bit level goes through ``dpd_sync`` (registers
-``sync_stage1`` then ``sync_stage2``). Multi-bit crossings are Gray pointers,
-each bit through ``dpd_sync``, or held words qualified by a synchronized level.
+``sync_stage1`` then ``sync_stage2``), or ``dpd_sync3`` from a lane into
+``core_clk`` (section Synchronizer MTBF). Multi-bit crossings are Gray
+pointers, each bit through one of these, or held words qualified by a
+synchronized level.
 There are no clock groups and no multicycle paths. The exceptions are:
 
 .. list-table::
