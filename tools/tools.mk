@@ -133,15 +133,16 @@ equiv-final: $(EQUIV_FINAL_NETLIST)
 	@start=$$(date +%s); cd $(EQUIV_FINAL_DIR) && $(EQUIV) --config job.yaml; \
 	status=$$?; echo "equiv: ended with status $$status after $$(( $$(date +%s) - start )) s"; exit $$status
 
-# The same proof must fail once the first BUFx2 that drives a D pin is turned into an inverter.
+# The same proof must fail once the first buffer that drives a D pin is turned into an inverter.
 # The inverted buffer feeds a carrier output register, whose fault reaches a port on the next edge; a
-# buffer deep in the deskew data let the check end undecided (exit 2) on run 39's netlist.
-EQUIV_BAD_REGISTER ?= u_out0.m_tdata
+# buffer deep in the deskew data let the check end undecided (exit 2) on run 39's netlist. Any drive
+# and any carrier is taken, since run 41's netlist has no BUFx2 before u_out0.m_tdata.
+EQUIV_BAD_REGISTER ?= .m_tdata
 equiv-final-bad: $(EQUIV_FINAL_NETLIST)
 	@mkdir -p $(dir $(EQUIV_BAD_DIR))
 	@echo "equiv: inverting one buffer before a register named like $(EQUIV_BAD_REGISTER) in a copy of $(EQUIV_FINAL_NETLIST)"
 	perl -0pe 'my $$done = 0; my %data; while (/\n \S+ (\S+)\s+\(([^;]*?)\);/g) { my ($$cell, $$pins) = ($$1, $$2); $$data{$$1} = 1 if index($$cell, "$(EQUIV_BAD_REGISTER)") >= 0 && $$pins =~ /\.D\(([^)\s]+)\)/; } \
-	    s{\n BUFx2(_ASAP7_75t_\w+ (\S+) \(\.A\([^)]+\),\s+\.Y\(([^)]+)\)\);)}{!$$done && $$data{$$3} && ++$$done ? do { $$name = $$2; "\n INVx2$$1" } : $$&}ge; \
+	    s{\n BUFx[0-9]+f?(_ASAP7_75t_\w+ (\S+) \(\.A\([^)]+\),\s+\.Y\(([^)]+)\)\);)}{!$$done && $$data{$$3} && ++$$done ? do { $$name = $$2; "\n INVx2$$1" } : $$&}ge; \
 	    die "no buffer before a register\n" unless $$done; print STDERR "equiv: inverted $$name\n"' \
 	    $(EQUIV_FINAL_NETLIST) > $(EQUIV_BAD_DIR).v
 	$(call equiv_job,$(EQUIV_BAD_DIR).v,$(EQUIV_BAD_DIR))
