@@ -7,6 +7,11 @@ UNITS_RELEASE ?= a79f6f4
 UNITS_RELEASE_DIR ?= tests/units/release12
 UNITS_RELEASE_FILES = $(UNITS_RELEASE_DIR)/dpd_pkg_release12.sv \
 	$(filter-out $(UNITS_RELEASE_DIR)/dpd_pkg_release12.sv,$(sort $(wildcard $(UNITS_RELEASE_DIR)/*.sv)))
+# The runs compare with a copy of release 1.2's units that carries every intended change of function
+# since, as patches: an automatic swap becomes due only in the cycle that ends a sweep (release 1.4).
+UNITS_RELEASE_PATCHES ?= tests/units/release12_swap_due.patch
+UNITS_REFERENCE_DIR = $(UNITS_DIR)/release12
+UNITS_REFERENCE_FILES = $(patsubst $(UNITS_RELEASE_DIR)/%,$(UNITS_REFERENCE_DIR)/%,$(UNITS_RELEASE_FILES))
 UNITS_MODULES ?= dpd_inject dpd_basis dpd_xmix dpd_lms
 UNITS_TESTS ?= workload restart resets backpressure registers swap hostrate fullscale skew closedloop realign settings \
 	lanestart
@@ -34,7 +39,7 @@ UNITS_NEW_GATES ?= u_basis*.u_square_gate u_basis*.u_scale_gate u_basis*.u_scale
 	u_lms*.u_issue_gate u_lms*.u_partial_gate u_lms*.u_product_gate u_lms*.u_result_gate u_lms*.u_scale_gate \
 	u_lms*.u_write_gate u_lms*.u_swap_gate
 
-.PHONY: units-release check-units check-units-bad units-saving
+.PHONY: units-release units-reference check-units check-units-bad units-saving
 
 # Copy release 1.2's units and the modules below them from the history, renamed, into the committed folder
 units-release:
@@ -42,24 +47,32 @@ units-release:
 	  $(UNITS_MODULES)
 	@rm -f $(UNITS_RELEASE_DIR)/files.f
 
-check-units:
+# Copy release 1.2's units and apply the changes of function since
+units-reference:
+	@rm -rf $(UNITS_REFERENCE_DIR) && mkdir -p $(UNITS_DIR) && cp -r $(UNITS_RELEASE_DIR) $(UNITS_REFERENCE_DIR)
+	@for patch in $(UNITS_RELEASE_PATCHES); do \
+	  echo "units: applying $$patch to release 1.2's units in $(UNITS_REFERENCE_DIR)"; \
+	  patch -d $(UNITS_DIR) -p1 --quiet < $$patch || exit 1; \
+	done
+
+check-units: units-reference
 	@mkdir -p $(UNITS_DIR)
 	@printf '%s\n' $(abspath $(RTL_FILES)) > $(UNITS_DIR)/files.f
-	@printf '%s\n' $(abspath $(UNITS_RELEASE_FILES)) >> $(UNITS_DIR)/files.f
+	@printf '%s\n' $(abspath $(UNITS_REFERENCE_FILES)) >> $(UNITS_DIR)/files.f
 	@printf '%s\n' $(abspath $(UNITS_BENCH)) >> $(UNITS_DIR)/files.f
 	@$(PYTHON) scripts/check_units.py --work $(UNITS_DIR)/runs --tests "$(UNITS_TESTS)" -- \
 	  $(call units_run,$(UNITS_DIR)/files.f)
 
 # The check must fail on a copy of the RTL with a gate that opens a step late, and on one whose gate
 # misses the swap stream's writes.
-check-units-bad:
+check-units-bad: units-reference
 	@for case in $(UNITS_BAD_CASES); do \
 	  name=$${case%%:*}; units=$${case#*:}; folder=$(abspath $(UNITS_DIR))/bad/$$name; \
 	  echo "units: applying tests/units/$$name.patch to a copy of the RTL in $$folder"; \
 	  rm -rf $$folder && mkdir -p $$folder && cp -r rtl $$folder/ || exit 1; \
 	  patch -d $$folder -p1 --quiet < tests/units/$$name.patch || exit 1; \
 	  printf '%s\n' $(addprefix $$folder/,$(RTL_FILES)) > $$folder/files.f; \
-	  printf '%s\n' $(abspath $(UNITS_RELEASE_FILES)) >> $$folder/files.f; \
+	  printf '%s\n' $(abspath $(UNITS_REFERENCE_FILES)) >> $$folder/files.f; \
 	  printf '%s\n' $(abspath $(UNITS_BENCH)) >> $$folder/files.f; \
 	  $(PYTHON) scripts/check_units.py --work $$folder/runs --tests "$(UNITS_BAD_TESTS)" --expect "$$units" -- \
 	    $(call units_run,$$folder/files.f) || exit 1; \
