@@ -48,6 +48,8 @@ Run  Commit               Stage reached     WNS (ps)  TNS (ps)  Hold (ps) Overfl
 38   650d7e6              power, slack, ir  +9.7      0         +4.2      n/a        n/a   106,244       n/a
 39   3a97656              GDS, MTBF         +5.3      0         +5.2      0          n/a   109,336       n/a
 40   3a97656, both grades whole sign-off    +9.8      0         +5.6      0          0     109,336       17,002 (cells)
+41   attempts, e350263    GDS, MTBF         +7.4      0         +6.5      0          n/a   109,818       n/a
+42   e350263, both grades whole sign-off    +10.4     0         +4.8      0          0     109,818       17,072 (cells)
 ==== ==================== ================= ========= ========= ========= ========== ===== ============= ===============
 
 Runs 3, 5, 6 and 7 give sign-off's figures; run 3 was partial
@@ -127,6 +129,14 @@ grid and synchronizer changes, and run 40 is the whole sign-off of run 39's
 layout under both configurations with ``--record``: SIGNOFF PASS under
 ``keflavik_dpd``, and under ``keflavik_dpd_1228`` every check but the locked
 bench's ``hostrate`` run and the items that run it.
+
+Runs 41 and 42 mend two faults of release 1.4's candidate
+(``41-swap-and-request.rst``): an automatic swap that a swap_sweeps write could
+start on a stopped engine, and the register request synchronizer's two RVT
+stages, which no check timed. Run 41 built the layout again from RTL, after
+an attempt with three request stages and one whose recovery failed on a scan
+output's slew, and run 42 is its whole sign-off under both configurations with
+``--record``, with every own check.
 
 RTL freeze
 ----------
