@@ -24,11 +24,12 @@ mid-sweep. On commit 09d6c31 it fails at both grades::
 
 With the mend every bench run passes at 941.18 ps. At 813.80 ps the swap run
 passes its new step and ends only on the ``hostrate`` check that stays open
-(section Open items of the README). A model test
+(the README's section What is closed and what is open). A model test
 (``test_swap_interval_written_to_a_stopped_engine_waits_for_a_sweep``) fails on
-the earlier schedule model and passes on the new one. The host wait
-calculation's figures do not change, since a running engine reaches its swap
-count only at the end of a sweep in both forms.
+the earlier schedule model and passes on the new one, and the model's
+self-test passes (75 tests). The host wait calculation was not run again. A
+running engine reaches its swap count only at the end of a sweep in both
+forms, so its figures cannot change.
 
 The register request synchronizer
 ---------------------------------
